@@ -1,0 +1,468 @@
+Leech-DSC specification
+=======================
+
+Leech-DSC is a display stream compression encoder for the HDMI 2.1 transmit
+path of an 8K television SoC. It codes YCbCr 4:2:2 and 4:2:0 natively, with
+8 or 10 bits a component, and is built in ASAP7 for an 800 MHz core clock.
+Two slice engines each code one half of the picture width. The coding follows
+the structure of VESA DSC 1.2 (MMAP, block and midpoint prediction, an indexed
+color history, delta size unit coding into substreams, a buffer model that
+sets the quantizer and substream multiplexing into mux words). The block is
+not claimed to be conformant with the VESA reference software, which the
+project does not have. This document defines the coding exactly, so that the
+reference model (``model/leech_dsc_model.py``), the RTL and the testbench agree
+bit for bit.
+
+The block is one level, ``leech_dsc``, implemented flat. The size parameter
+``NUM_ENGINES`` is 2 (the value set after the first synthesis, see
+`Size`_) and may be 1.
+
+Terms
+-----
+
+========================  ===================================================
+term                      meaning
+========================  ===================================================
+group                     six horizontally adjacent source pixels of one line,
+                          carried in one input word
+coded pixel               two adjacent luma samples with their chroma, three
+                          to a group
+component                 one of Y0, Y1, Cb, Cr of a coded pixel (4:2:2), or
+                          Y0, Y1, C (4:2:0)
+N                         number of components and substreams, 4 (4:2:2) or
+                          3 (4:2:0)
+G                         groups in one line of a slice, slice_width / 6
+bpc                       bits per component, 8 or 10
+q                         quantization level of a group
+unit                      the coded bits of one component for one group
+mux word                  64 bits of one substream
+slot                      the cycle in which an engine may accept a group
+========================  ===================================================
+
+Ports
+-----
+
+=============== ===== ===== ========= =========================================
+port            dir   width clock     function
+=============== ===== ===== ========= =========================================
+clk             in    1               core clock, 800 MHz
+rst_n           in    1               core reset, active low, asynchronous
+                                      assertion
+in_data         in    128   clk       group or PPS word
+in_cfg          in    1     clk       the word is a PPS word
+in_valid        in    1     clk       the source offers a word
+in_ready        out   1     clk       the block takes the word offered
+in_error        out   1     clk       a refused, short or misplaced PPS or a
+                                      stray data word was seen
+link_clk        in    1               link clock, 400 MHz, asynchronous
+link_rst_n      in    1               link reset, active low, asynchronous
+                                      assertion
+out_data        out   128   link_clk  coded word or PPS word
+out_cfg         out   1     link_clk  the word is a PPS word
+out_slice       out   1     link_clk  slice of a coded word (0 for PPS words)
+out_last        out   1     link_clk  last word of a slice
+out_valid       out   1     link_clk  a word is offered
+out_ready       in    1     link_clk  the sink takes the word offered
+scan_in         in    8               scan chain inputs
+scan_out        out   8               scan chain outputs (tied low in the RTL)
+scan_en         in    1               scan shift enable
+test_mode       in    1               bypasses the reset synchronizers
+=============== ===== ===== ========= =========================================
+
+A transfer takes place on a rising edge of the port's clock at which both
+valid and ready are high.
+
+Sample words
+~~~~~~~~~~~~
+
+Every sample takes a 10-bit field. With 8 bits a component the sample lies in
+the low 8 bits of its field and the upper two bits are ignored. Bits 127 to 120
+are ignored.
+
+=========  ==========================  ==========================
+bits       4:2:2                       4:2:0
+=========  ==========================  ==========================
+9:0        Y0                          Y0
+19:10      Y1                          Y1
+29:20      Y2                          Y2
+39:30      Y3                          Y3
+49:40      Y4                          Y4
+59:50      Y5                          Y5
+69:60      Cb0                         C0
+79:70      Cb1                         C1
+89:80      Cb2                         C2
+99:90      Cr0                         ignored
+109:100    Cr1                         ignored
+119:110    Cr2                         ignored
+=========  ==========================  ==========================
+
+In 4:2:0 the chroma samples C are Cb on even lines of the picture and Cr on
+odd lines. Coded pixel k (k = 0, 1, 2) of a group has components
+(Y\ :sub:`2k`, Y\ :sub:`2k+1`, Cb\ :sub:`k`, Cr\ :sub:`k`) in 4:2:2 and
+(Y\ :sub:`2k`, Y\ :sub:`2k+1`, C\ :sub:`k`) in 4:2:0. Component indices 0 to 3
+follow that order.
+
+Picture parameter set
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame begins with the picture parameter set (PPS), eight consecutive words
+with ``in_cfg`` high. Only word 0 is interpreted. All eight words are
+forwarded to the output unchanged when the PPS is accepted.
+
+=========  ===================  ==============================================
+bits       field                accepted values
+=========  ===================  ==============================================
+7:0        dsc_version          8'h12
+11:8       bits_per_component   8 or 10
+12         native_422           exactly one of native_422 and native_420 is 1
+13         native_420
+15:14      reserved             ignored
+25:16      bits_per_pixel       96 to 160 (6.0 to 10.0 bits a source pixel,
+                                in sixteenths)
+31:26      reserved             ignored
+47:32      pic_width            NUM_ENGINES x slice_width
+63:48      pic_height           a multiple of slice_height
+79:64      slice_width          a multiple of 6, from 96 to
+                                3,840 x 2 / NUM_ENGINES
+95:80      slice_height         1 or more, even in 4:2:0
+111:96     rc_model_size        4,096 or 8,192
+127:112    chunk_size           any (used by the link layer only)
+=========  ===================  ==============================================
+
+A PPS that breaks any row is refused. The upper limit of 10 bits a source
+pixel follows from the output rate (see `Throughput`_).
+
+Frame and slices
+----------------
+
+An accepted PPS opens a frame of pic_height x pic_width / 6 data words. Data
+word i of the frame goes to engine i mod NUM_ENGINES, so with two engines the
+source sends the groups of the two slices of a line alternately, left slice
+first. Each engine codes its groups in raster order. Its picture column is cut
+into slices of slice_height lines; every slice starts with empty state (no
+line above, empty history, buffer model empty, predicted sizes 0). Lines are
+counted from the top of the slice (y = 0) and groups from the left edge of
+the slice (g = 0 to G-1).
+
+Coding
+------
+
+Each group is coded in one of three modes: P-mode (MMAP or block prediction
+with quantized residuals), midpoint prediction (MPP) or indexed color history
+(ICH). x\ :sub:`k,c` is component c of coded pixel k of the group being
+coded, R the reconstructed current line and A the reconstructed line above,
+both indexed by coded pixel (i = 3g + k). A\ :sub:`-1` means A\ :sub:`0`.
+
+Line above
+~~~~~~~~~~
+
+Component c has a line above when y >= 1, except the chroma component of
+4:2:0, which has one when y >= 2 and then takes the same component two lines
+up (the last Cb line on even lines, the last Cr line on odd lines).
+
+Left neighbour
+~~~~~~~~~~~~~~
+
+a\ :sub:`c` is R\ :sub:`3g-1,c` for g >= 1. For g = 0 it is A\ :sub:`0,c`
+when c has a line above and 2\ :sup:`bpc-1` otherwise.
+
+MMAP prediction
+~~~~~~~~~~~~~~~
+
+For pixel k and component c, with b = A\ :sub:`3g+k,c` and
+n = A\ :sub:`3g+k-1,c`:
+
+- without a line above, P = a;
+- otherwise P = MED(a, b, n), where MED is min(a, b) if n >= max(a, b),
+  max(a, b) if n <= min(a, b), and a + b - n otherwise.
+
+All three pixels of a group use the same left neighbour a, so the three
+predictions do not depend on one another.
+
+Block prediction
+~~~~~~~~~~~~~~~~
+
+Block prediction (BP) is decided for each group from the line above alone.
+It is possible when g >= 2 and y >= 1. The sums run over k = 0 to 2 and over
+the components that have a line above::
+
+    SAD(v)  = sum |A[3g+k,c] - A[3g+k-v,c]|     v = 3, 4, 5, 6
+    SAD_L   = sum |A[3g+k,c] - A[3g-1,c]|
+
+The vector v* is the v of least SAD, the smallest v on a tie. BP is used when
+SAD(v*) < SAD_L, and then P\ :sub:`k,c` = R\ :sub:`3g+k-v*,c` for every
+component, from the current line. Otherwise MMAP is used. The choice between
+BP and MMAP is not signalled, because the decoder makes it from the same data.
+
+Quantization and reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With r = x - P and h = 2\ :sup:`q` / 2 rounded down::
+
+    e = (r + h) >> q          when r >= 0
+    e = -((h - r) >> q)       when r < 0
+    recon = clamp(P + e * 2^q, 0, 2^bpc - 1)
+
+The size of a value e is 0 for e = 0, and otherwise the least n for which
+-2\ :sup:`n-1` <= e <= 2\ :sup:`n-1` - 1. The required size s\ :sub:`c` of a
+unit is the largest size of its three residuals, at most bpc + 1.
+
+Midpoint prediction
+~~~~~~~~~~~~~~~~~~~
+
+Each sample is sent as m = x >> q in bpc - q bits, and reconstructed as
+m x 2\ :sup:`q` + h.
+
+Indexed color history
+~~~~~~~~~~~~~~~~~~~~~
+
+The history holds up to 32 entries of four 10-bit components (component 3 is
+0 in 4:2:0) and a count of valid entries, which are entries 0 to count-1.
+The error of entry j for pixel k is the sum over c < N of
+|x\ :sub:`k,c` - H\ :sub:`j,c`|. The best entry of a pixel is the valid entry
+of least error, the lowest index on a tie. The history is matched as it stands
+after the update of the previous group.
+
+After a group in P-mode or MPP, its three reconstructed pixels enter at the
+front: the new entries 0, 1, 2 are pixels 2, 1, 0, the old entries 0 to 28
+become 3 to 31, and count becomes min(32, count + 3). After a group in ICH
+mode, the distinct indices used, in increasing order, move to the front in
+that order, and the other entries follow in their old order; count is
+unchanged. The history is emptied at the start of each slice.
+
+Mode decision
+~~~~~~~~~~~~~
+
+1. The P-mode residuals give each unit its required size s\ :sub:`c`. With
+   the predicted size p\ :sub:`c` (below), the unit is sent with size
+   u\ :sub:`c` = max(s\ :sub:`c`, p\ :sub:`c`) and a prefix of
+   u\ :sub:`c` - p\ :sub:`c` ones, followed by a zero when u\ :sub:`c` <
+   bpc + 1. The P-mode unit length is the prefix plus 3 u\ :sub:`c`, plus 1
+   for unit 0.
+2. The MPP unit length is 3 (bpc - q), plus 2 for unit 0.
+3. MPP is chosen over P-mode when any P-mode unit is longer than the MPP unit
+   of its component.
+4. The error of the chosen candidate is the largest over its three pixels of
+   the sum over c < N of |x - recon|.
+5. ICH mode is chosen when count >= 1 and the largest error of the three best
+   entries is at most the candidate's error.
+
+After a group in P-mode, p\ :sub:`c` becomes s\ :sub:`c`. After MPP and ICH,
+p\ :sub:`c` is kept.
+
+Units
+~~~~~
+
+Bits are listed in the order sent. The mode code leads unit 0: 0 for P-mode,
+10 for ICH, 11 for MPP.
+
+======  ===================================================================
+mode    unit c
+======  ===================================================================
+P       [mode, c = 0] prefix, then e of pixels 0, 1, 2 in u\ :sub:`c` bits
+        each, two's complement
+MPP     [mode, c = 0] then m of pixels 0, 1, 2 in bpc - q bits each
+ICH     4:2:2: unit 0 is the mode code only, unit c (1 to 3) is the 5-bit
+        index of pixel c-1. 4:2:0: unit 0 is the mode code and the index of
+        pixel 0, units 1 and 2 the indices of pixels 1 and 2
+======  ===================================================================
+
+Every value is sent most significant bit first. A unit is never empty and
+never longer than 26 bits (the MPP unit 0 at the least q), so the largest
+unit, maxSeSize, is 26.
+
+Rate control
+~~~~~~~~~~~~
+
+The buffer model of a slice keeps its fullness F in sixteenths of a bit,
+starting at 0. With B\ :sub:`g` the bits of group g and the target
+T = 6 x bits_per_pixel (sixteenths of a bit a group), after each group::
+
+    F = min(2^20 - 1, max(0, F + 16 B - T))
+
+Groups 0 and 1 of a slice are coded with q = qf(0); group g >= 2 with
+q = qf(F after group g-2). So the size of group g sets the quantizer of group
+g+2. With L = log2(rc_model_size)::
+
+    qf(F) = min(bpc - 1, QT[min(15, F >> L)] + bpc - 8)
+    QT    = 0 0 1 1 2 2 3 3 4 4 5 5 6 6 7 7
+
+Substreams and mux words
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Unit c of every group is appended to substream c. A substream is packed into
+mux words of 64 bits, first bit in bit 63. The order of mux words in a slice
+is the order in which a decoder with one funnel per substream would request
+them:
+
+1. At the start of the slice each substream c = 0 to N-1 is requested once,
+   and its funnel holds 64 bits.
+2. After each group but the last of the slice, each funnel loses the length
+   of its unit. Then, for c = 0 to N-1, a funnel holding fewer than maxSeSize
+   (26) bits requests the next word of its substream and gains 64.
+3. After the last group, for c = 0 to N-1, the substream's remaining words
+   are requested until every word holding coded bits has been requested. The
+   last word of a substream is filled with zeros.
+
+A request for a word that holds no coded bits sends 64 zeros. The mux words
+of a slice are sent in pairs as 128-bit output words, the first of the pair in
+bits 127 to 64. An odd count is made even with a zero mux word. ``out_last``
+marks the last output word of the slice.
+
+Because the requests follow from the unit lengths alone, the engine computes
+them as each group is coded, and queues them. A requested word is sent as
+soon as it is complete.
+
+Output
+------
+
+Each accepted PPS is sent as its eight words with ``out_cfg`` high and
+``out_slice`` and ``out_last`` low, before any coded word of its frame. The
+coded words of each slice follow in order with ``out_slice`` set to the engine
+index. Words of the two slices of a row are interleaved in any order. The
+words of an engine's next slice follow its previous slice's last word.
+
+Error cases
+-----------
+
+================================  ===========================================
+case                              behaviour
+================================  ===========================================
+PPS breaks a row of the PPS       refused: not forwarded, ``in_error`` set, the
+table                             frame's data words are dropped as stray words
+data word before 8 PPS words      short PPS: refused, ``in_error`` set, the data
+                                  word dropped
+PPS word during a frame           misplaced: dropped, ``in_error`` set, the
+                                  frame goes on
+data word with no frame open      stray: dropped, ``in_error`` set
+================================  ===========================================
+
+Dropped words are still taken (``in_ready`` high). ``in_error`` stays high
+until a PPS is accepted, and is cleared by a core reset.
+
+Throughput
+----------
+
+An engine takes one group every two cycles in its slot: engine 0 in one phase
+of a free-running two-cycle count and engine 1 in the other. ``in_ready`` is
+high for a data word only in the slot of the engine that the word goes to, so
+with two engines and an always-valid source the block takes one group a
+cycle (6 source pixels a cycle, 4.8 Gpixel/s). With one engine it takes one
+group every two cycles.
+
+The output carries 128 bits a link cycle (51.2 Gbit/s). Two engines at 10 bits
+a source pixel make 48 Gbit/s on average, which is the origin of the upper
+bit rate limit.
+
+Back-pressure acts only at the input. ``in_ready`` falls for a data word when
+its engine's rate buffer lacks room for the groups it may still have in
+flight, while a new PPS waits for the previous frame to leave the engines,
+and during reset.
+
+Clocks and resets
+-----------------
+
+======== ========== ============= =========================================
+clock    period     uncertainty   use
+======== ========== ============= =========================================
+clk      1.25 ns    35 ps setup,  everything but the output stage
+                    8 ps hold
+link_clk 2.5 ns     70 ps setup,  output stage and link FIFO read side
+                    8 ps hold
+======== ========== ============= =========================================
+
+In scan shift both clocks run at 10 ns. The clocks are asynchronous, and the
+link FIFO is the only crossing.
+
+Each reset is asserted asynchronously and released through its own two-stage
+reset synchronizer, which ``test_mode`` bypasses. Logic behind a synchronizer
+uses synchronous reset.
+
+A core reset clears all core state, sets ``in_ready`` low from the edge at
+which ``rst_n`` is seen low (a word offered in that cycle is not taken), clears
+``in_error`` and ends the frame in flight on the output. The link side sees
+the core reset through a synchronizer, drops the words left in the link FIFO
+and sends nothing more of that frame. The next output word is a PPS accepted
+after the reset.
+
+A link reset clears the output stage and sets ``out_valid`` low at once. The
+core side sees it through a synchronizer, empties its side of the link FIFO,
+and drops all output from then on until a PPS is accepted after the link
+reset has ended. Input is taken as usual meanwhile.
+
+Neither side clears its FIFO pointer while the other may still compare
+against it. A side that sees its peer in reset stops transfers, clears its
+pointer and reports the clear back; transfers restart only when both sides
+have cleared and both resets have ended.
+
+Memories
+--------
+
+All 12 macros are ``fakeram_256x64`` (single port, 256 words of 64 bits,
+16.72 x 42 um, no write mask) behind the wrapper ``sram_256x64``.
+
+Line buffer
+~~~~~~~~~~~
+
+Each engine keeps the reconstructed line above in five macros (ten with one
+engine), which hold 640 groups (1,280). Group g lives in bank g mod B at words
+2 (g div B) and 2 (g div B) + 1. The word pair holds Y0 to Y5 of the line
+above, the last Cb line and the last Cr line (12 samples of 10 bits, 120
+bits). In 4:2:0 the chroma that a line does not update is written back as it
+was read.
+
+Each group needs two reads (its line above) and two writes (its
+reconstruction), and a macro takes one access a cycle. Reads are fetched
+ahead into a queue, and a read and a write in the same cycle always address
+different banks: where they would meet, the write waits in a short queue and
+the read goes first. The fetch runs far enough ahead that a group never waits
+for its line above, for every slice width that a PPS may carry.
+
+Rate buffer
+~~~~~~~~~~~
+
+Each engine has one macro for its coded bits, split into one region of 64
+words for each substream. Each region is a circular queue of complete mux
+words, written in coding order and read in request order. Completed words
+wait in a write queue of 6 words, which has priority at the macro; reads take
+the remaining cycles.
+
+A region never needs more than 64 words. While the output waits for a
+requested word, that word is complete within 64 + maxSeSize - 1 = 89 groups
+of the request, because every unit has at least one bit. The other regions
+meanwhile gain at most the units of those groups and of the groups in flight
+(at most 26 bits each), so (89 + 10) x 26 / 64 + 2 = 43 words. ``in_ready``
+falls when any region holds more than 52 words, which leaves room for the
+groups in flight, so a stalled link fills the regions without loss and
+without deadlock.
+
+Units
+-----
+
+======================  ==========================================  ========
+unit                    module                                      per
+======================  ==========================================  ========
+input formatter         ``in_format``                               block
+PPS decode              ``pps_decode``                              block
+slice engine            ``slice_engine``                            engine
+line buffer             ``line_buffer``                             engine
+MMAP, BP prediction     ``predict``                                 engine
+quantizer and recon     ``quant_recon``                             engine
+color history           ``ich``                                     engine
+mode decision           ``mode_decide``                             engine
+entropy coder           ``entropy_enc``                             engine
+rate buffer             ``rate_buffer``                             engine
+rate control            ``rate_control``                            block
+output muxer            ``out_mux``                                 block
+link FIFO               ``link_fifo``                               block
+output stage            ``link_out``                                block
+wrappers                ``sram_256x64``, ``clock_gate``,
+                        ``sync_2ff``, ``reset_sync``
+======================  ==========================================  ========
+
+Size
+----
+
+The cell count of each unit is recorded at the first synthesis in the run
+records. ``NUM_ENGINES`` is set to the value whose count comes nearest 54,000
+cells.
