@@ -1,0 +1,60 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = leech_dsc
+export DESIGN_NICKNAME = leech_dsc
+export PLATFORM = asap7
+
+# inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/leech_dsc.v
+# the flow unsets SDC_FILE after synthesis, so the hooks read the constraints by their own name
+export FUNC_SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(FUNC_SDC_FILE)
+export SHIFT_SDC_FILE ?= $(PROJECT_DIR)/constraints/shift.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+# the RVT buffers are read only as the ports' driving cell
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT = 1.6
+export NOTCH_WIDTH_SHARE = 0.40
+export NOTCH_HEIGHT_SHARE = 0.45
+export ENGINE_BOUNDARY_SHARE = 0.40
+export CORE_MARGIN_UM = 2.16
+export SCAN_FLOP = SDFHx1_ASAP7_75t_L
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# macros
+export MACRO_CHANNEL_UM = 16
+export MACRO_KEEPOUT_UM = 14
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = 8
+export SCAN_BALANCE_PCT = 10
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set block [ord::get_db_block]
+set outline [l_outline $block]
+dict with outline {}
+set channel $::env(MACRO_CHANNEL_UM)
+set ram [[ord::get_db] findMaster fakeram_256x64]
+set ram_width [ord::dbu_to_microns [$ram getWidth]]
+set ram_height [ord::dbu_to_microns [$ram getHeight]]
+
+# pins on the west edge in R0 and on the east edge in MY, so MY then R0 face each other
+proc place_ram { inst x y orient } {
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+proc place_bank_row { banks x_start y } {
+  global ram_width channel
+  set x $x_start
+  set index 0
+  foreach inst $banks {
+    if { $index % 2 == 0 } {
+      place_ram $inst $x $y MY
+      set x [expr { $x + $ram_width + $channel }]
+    } else {
+      place_ram $inst $x $y R0
+      set x [expr { $x + $ram_width }]
+    }
+    incr index
+  }
+}
+
+set top_y [expr { $y0 + [snap [expr { $height - $ram_height }] $row_height] }]
+set engine0_banks [find_macros_by fakeram_256x64 {^u_engine\\?\[0\\?\]\.u_slice\.u_line_buffer\.u_bank\\?\[\d+\\?\]\.u_sram\.u_macro$}]
+set engine1_banks [find_macros_by fakeram_256x64 {^u_engine\\?\[1\\?\]\.u_slice\.u_line_buffer\.u_bank\\?\[\d+\\?\]\.u_sram\.u_macro$}]
+place_bank_row $engine0_banks $x0 $top_y
+place_bank_row $engine1_banks $x0 $y0
+
+# rate buffers under the notch edge, against the east edge
+set rate_y [expr { $y0 + [snap [expr { $yn - $y0 - $ram_height }] $row_height] }]
+set rate0 [find_macros_by fakeram_256x64 {^u_engine\\?\[0\\?\]\.u_slice\.u_rate_buffer\.u_ram\.u_macro$}]
+set rate1 [find_macros_by fakeram_256x64 {^u_engine\\?\[1\\?\]\.u_slice\.u_rate_buffer\.u_ram\.u_macro$}]
+place_ram $rate0 [expr { $x1 - 2 * $ram_width - $channel }] $rate_y MY
+place_ram $rate1 [expr { $x1 - $ram_width }] $rate_y R0
+
+set placed [concat $engine0_banks $engine1_banks $rate0 $rate1]
+set all_rams [find_macros_by fakeram_256x64 {.}]
+if { [llength $placed] != [llength $all_rams] || [llength $placed] != 12 } {
+  utl::error FLW 7040 "expected 12 fakeram_256x64 by name, placed [llength $placed] of [llength $all_rams]"
+}
+
+# keep the pin channels sparse for the hold buffers and the routes into the pins
+foreach inst $placed {
+  set box [$inst getBBox]
+  set lx [ord::dbu_to_microns [$box xMin]]
+  set ly [ord::dbu_to_microns [$box yMin]]
+  set ux [ord::dbu_to_microns [$box xMax]]
+  set uy [ord::dbu_to_microns [$box yMax]]
+  if { [$inst getOrient] == "R0" } {
+    set region [list [expr { max($x0, $lx - $::env(MACRO_KEEPOUT_UM)) }] $ly $lx $uy]
+  } else {
+    set region [list $ux $ly [expr { min($x1, $ux + $::env(MACRO_KEEPOUT_UM)) }] $uy]
+  }
+  create_blockage -region $region -soft
+}
+
+check_macros

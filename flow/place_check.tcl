@@ -1,0 +1,5 @@
+source [file join [file dirname [info script]] common.tcl]
+
+global_connect
+check_supplies
+check_endpoints
