@@ -30,6 +30,10 @@ module ich (
   wire [1279:0] bank_next;
   reg  [5:0]    count;
 
+  // match pixels, one copy for each eight entries
+  reg  [479:0]  match_copy;
+  reg           match_now;
+
   // match stage registers
   reg  [323:0]  group_least;
   reg  [95:0]   tie_mask;
@@ -64,6 +68,22 @@ module ich (
   assign apply_push = upd_valid & ~upd_ich;
   assign apply_ich = upd_valid & upd_ich;
 
+  // The request comes a cycle ahead of the match, so that the pixels are registered in copies beside their
+  // error units. Each copy serves eight entries and two candidates of every pixel.
+  always @(posedge clk) begin
+    if (match_valid) begin
+      match_copy <= {4{match_pixels}};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      match_now <= 1'b0;
+    end else begin
+      match_now <= match_valid;
+    end
+  end
+
   // valid entries seen by the match, which misses an update given in its own cycle
   generate
     for (j = 0; j < 32; j = j + 1) begin : live_bit
@@ -81,7 +101,7 @@ module ich (
 
       for (j = 0; j < 32; j = j + 1) begin : unit
         ich_error u_error (
-          .pixel (match_pixels[40*k +: 40]),
+          .pixel (match_copy[120*(j/8)+40*k +: 40]),
           .entry (bank[40*j +: 40]),
           .error (entry_error[12*(32*k+j) +: 12])
         );
@@ -110,12 +130,12 @@ module ich (
       // errors of the three entries that a push of the previous group would add
       for (n = 0; n < 3; n = n + 1) begin : candidate
         ich_error u_p (
-          .pixel (match_pixels[40*k +: 40]),
+          .pixel (match_copy[120*((2*n)%3)+40*k +: 40]),
           .entry (cand_p_pixels[40*(2-n) +: 40]),
           .error (cand_error_next[72*k+12*n +: 12])
         );
         ich_error u_m (
-          .pixel (match_pixels[40*k +: 40]),
+          .pixel (match_copy[120*((2*n+1)%3)+40*k +: 40]),
           .entry (cand_m_pixels[40*(2-n) +: 40]),
           .error (cand_error_next[72*k+36+12*n +: 12])
         );
@@ -124,7 +144,7 @@ module ich (
   endgenerate
 
   always @(posedge clk) begin
-    if (match_valid) begin
+    if (match_now) begin
       group_least <= group_least_next;
       tie_mask <= tie_mask_next;
       group_live <= {live[29], live[28], live[24], live[20], live[16], live[12], live[8], live[4], live[0]};
@@ -142,7 +162,7 @@ module ich (
     if (!rst_n) begin
       match_pending <= 1'b0;
     end else begin
-      match_pending <= match_valid;
+      match_pending <= match_now;
     end
   end
 

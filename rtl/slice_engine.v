@@ -297,14 +297,15 @@ module slice_engine #(
   // The clear goes with the first match of a slice, because a clear one cycle
   // earlier would empty the result of the previous group, whose match is then
   // still in progress. The last group of a slice is not entered, so that the
-  // clear never meets an update.
+  // clear never meets an update. The match is requested from orig_b a cycle
+  // ahead, because the history registers its own copies of the pixels.
   ich u_ich (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .clear        (stage[5] & c_slice_first),
-    .match_valid  (stage[5]),
-    .match_pixels (orig_c),
+    .match_valid  (stage[4]),
+    .match_pixels (orig_b),
     .cand_valid   (stage[5] & stage[7] & ~c_slice_first),
     .cand_p_pixels(recon_p),
     .cand_m_pixels(recon_m),

@@ -129,6 +129,7 @@ def write_vectors(out, groups, seed):
              "old_tail_least": 0, "ties": 0, "clears": len(clear_at), "clear_with_update": 0,
              "clear_at_match": 0, "clear_after_match": 0}
     last = times[-1] + 3
+    held = None
 
     for cycle in range(last):
         clear = cycle in clear_at
@@ -228,7 +229,6 @@ def write_vectors(out, groups, seed):
             pending = (match_at[cycle], pixels, (history.count, list(history.entries)))
 
         check = expected.pop(cycle, None)
-        control = (clear << 5) | (match_valid << 4) | (cand_valid << 3) | (upd_valid << 2) | (upd_ich << 1) | upd_mpp
         if check is None:
             tail = "0 0 0000 000000000 " + "0" * 30
         else:
@@ -236,10 +236,26 @@ def write_vectors(out, groups, seed):
             index_word = indices[0] | indices[1] << 5 | indices[2] << 10
             error_word = errors[0] | errors[1] << 12 | errors[2] << 24
             tail = "1 %x %04x %09x %030x" % (hit, index_word, error_word, pack_pixels(chosen))
-        out.write("%02x %030x %030x %030x %030x %04x %s\n" % (
-            control, match_pixels, cand_p, cand_m, upd_pixels, upd_index, tail))
 
+        # the request of a match goes out a cycle ahead, and the two cycles swap their unused pixels
+        row = [clear, 0, cand_valid, upd_valid, upd_ich, upd_mpp, match_pixels, cand_p, cand_m, upd_pixels,
+               upd_index, tail]
+        if match_valid:
+            held[1] = 1
+            held[6], row[6] = row[6], held[6]
+        if held is not None:
+            write_row(out, held)
+        held = row
+
+    write_row(out, held)
     return stats
+
+
+def write_row(out, row):
+    control = 0
+    for bit in row[:6]:
+        control = control << 1 | bit
+    out.write("%02x %030x %030x %030x %030x %04x %s\n" % (control, *row[6:]))
 
 
 def main():
