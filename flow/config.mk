@@ -58,3 +58,5 @@ export SCAN_BALANCE_PCT = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+export PLACE_SETUP_MARGIN = 20
+export PLACE_REPAIR_ARGS ?=

@@ -32,22 +32,26 @@ proc place_bank_row { banks x_start y } {
 }
 
 set top_y [expr { $y0 + [snap [expr { $height - $ram_height }] $row_height] }]
-set engine0_banks [find_macros_by fakeram_256x64 {^u_engine\\?\[0\\?\]\.u_slice\.u_line_buffer\.u_bank\\?\[\d+\\?\]\.u_sram\.u_macro$}]
-set engine1_banks [find_macros_by fakeram_256x64 {^u_engine\\?\[1\\?\]\.u_slice\.u_line_buffer\.u_bank\\?\[\d+\\?\]\.u_sram\.u_macro$}]
-place_bank_row $engine0_banks $x0 $top_y
-place_bank_row $engine1_banks $x0 $y0
 
-# rate buffers under the notch edge, against the east edge
+# line-buffer banks in two rows along the north and the south edge: with two engines each engine
+# takes a row, with one engine its ten banks fill both
+set banks [find_macros_by fakeram_256x64 {\.u_line_buffer\.u_bank\\?\[\d+\\?\]\.u_sram\.u_macro$}]
+set row_length [expr { ([llength $banks] + 1) / 2 }]
+place_bank_row [lrange $banks 0 [expr { $row_length - 1 }]] $x0 $top_y
+place_bank_row [lrange $banks $row_length end] $x0 $y0
+
+# rate buffers under the notch edge, against the east edge, pins facing the output logic
 set rate_y [expr { $y0 + [snap [expr { $yn - $y0 - $ram_height }] $row_height] }]
-set rate0 [find_macros_by fakeram_256x64 {^u_engine\\?\[0\\?\]\.u_slice\.u_rate_buffer\.u_ram\.u_macro$}]
-set rate1 [find_macros_by fakeram_256x64 {^u_engine\\?\[1\\?\]\.u_slice\.u_rate_buffer\.u_ram\.u_macro$}]
-place_ram $rate0 [expr { $x1 - 2 * $ram_width - $channel }] $rate_y MY
-place_ram $rate1 [expr { $x1 - $ram_width }] $rate_y R0
+set rates [find_macros_by fakeram_256x64 {\.u_rate_buffer\.u_ram\.u_macro$}]
+if { [llength $rates] == 2 } {
+  place_ram [lindex $rates 0] [expr { $x1 - 2 * $ram_width - $channel }] $rate_y MY
+}
+place_ram [lindex $rates end] [expr { $x1 - $ram_width }] $rate_y R0
 
-set placed [concat $engine0_banks $engine1_banks $rate0 $rate1]
+set placed [concat $banks $rates]
 set all_rams [find_macros_by fakeram_256x64 {.}]
-if { [llength $placed] != [llength $all_rams] || [llength $placed] != 12 } {
-  utl::error FLW 7040 "expected 12 fakeram_256x64 by name, placed [llength $placed] of [llength $all_rams]"
+if { [llength $placed] != [llength $all_rams] || [llength $banks] % 5 != 0 || [llength $rates] < 1 } {
+  utl::error FLW 7040 "fakeram_256x64 by name: [llength $banks] banks and [llength $rates] rate buffers of [llength $all_rams]"
 }
 
 # keep the pin channels sparse for the hold buffers and the routes into the pins

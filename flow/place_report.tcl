@@ -4,6 +4,22 @@ global_connect
 check_supplies
 check_macros
 
+proc placed_summary { label } {
+  sta::redirect_string_begin
+  report_wns -digits 1
+  report_tns -digits 1
+  set summary [sta::redirect_string_end]
+  utl::report "placed timing, $label: [string map {"\n" " "} [string trim $summary]]"
+}
+
+# setup repair at placement: the flops come from the scan swap at the weakest drive, and the loop
+# paths need their drivers sized before the clock tree is built
+estimate_parasitics -placement
+placed_summary "setup before repair"
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 {*}$::env(PLACE_REPAIR_ARGS)
+detailed_placement
+check_placement
+
 # placed timing at the slow corner, function mode
 estimate_parasitics -placement
 set report [file join $::env(REPORTS_DIR) 3_place_slow.rpt]
@@ -14,10 +30,6 @@ report_checks -corner fast -path_delay min -group_path_count 10 -format end
 sta::redirect_file_end
 
 # setup binds at the slow corner, so the worst of both corners is the slow one
-sta::redirect_string_begin
-report_wns -digits 1
-report_tns -digits 1
-set summary [sta::redirect_string_end]
-utl::report "placed timing, setup: [string map {"\n" " "} [string trim $summary]]"
+placed_summary "setup after repair"
 
 write_def [file join $::env(RESULTS_DIR) 3_place.def]

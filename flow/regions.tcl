@@ -7,10 +7,16 @@ set outline [l_outline $block]
 dict with outline {}
 set density 0.60
 
-# placement regions are closed to every other cell, so only the color histories get one: compact, at 60 %
-set centres [dict create \
-  0 [list [expr { $x0 + 0.30 * $width }] [expr { $y0 + 0.57 * $height }]] \
-  1 [list [expr { $x0 + 0.65 * $width }] [expr { $y0 + 0.20 * $height }]]]
+# placement regions are closed to every other cell, so only the color histories get one: compact, at 60 %.
+# a single engine spans the whole L, and its history sits in the middle of the lower band, beside the loop
+set engines [llength [find_macros_by fakeram_256x64 {\.u_rate_buffer\.u_ram\.u_macro$}]]
+if { $engines == 1 } {
+  set centres [dict create 0 [list [expr { $x0 + 0.40 * $width }] [expr { $y0 + 0.42 * $height }]]]
+} else {
+  set centres [dict create \
+    0 [list [expr { $x0 + 0.30 * $width }] [expr { $y0 + 0.57 * $height }]] \
+    1 [list [expr { $x0 + 0.65 * $width }] [expr { $y0 + 0.20 * $height }]]]
+}
 
 proc free_area { block lx ly ux uy } {
   set area [expr { ($ux - $lx) * ($uy - $ly) }]
@@ -28,7 +34,7 @@ proc free_area { block lx ly ux uy } {
   return $area
 }
 
-foreach engine {0 1} {
+foreach engine [dict keys $centres] {
   set members {}
   set cell_area 0.0
   foreach inst [$block getInsts] {
