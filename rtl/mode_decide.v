@@ -26,6 +26,9 @@ module mode_decide (
   input      [119:0] ich_pixels,
   input              ich_hit,
 
+  input              first_load,
+  input      [39:0]  first_left,
+
   output reg         grp_valid,
   output reg         grp_first,
   output reg         grp_last,
@@ -37,7 +40,9 @@ module mode_decide (
   output reg [14:0]  grp_index,
   output reg [19:0]  grp_len,
   output reg [7:0]   rc_bits,
-  output reg [119:0] recon
+  output reg [119:0] recon,
+  output reg [119:0] recon_left,
+  output reg [119:0] recon_block
 );
 
   genvar k;
@@ -184,6 +189,7 @@ module mode_decide (
   wire use_ich = ich_hit & (use_mpp ? |m_at_least : |p_at_least);
 
   wire [1:0] mode = use_ich ? MODE_ICH : use_mpp ? MODE_MPP : MODE_P;
+  wire [119:0] decided = use_ich ? ich_pixels : use_mpp ? recon_m : recon_p;
 
   // unit lengths and the group's bits
   wire [19:0] len_ich = cfg_fmt420 ? {5'd0, 5'd5, 5'd5, 5'd7} : {5'd5, 5'd5, 5'd5, 5'd2};
@@ -229,8 +235,23 @@ module mode_decide (
       grp_index <= ich_index;
       grp_len <= use_ich ? len_ich : use_mpp ? len_m_unit : len_p_unit;
       rc_bits <= use_ich ? 8'd17 : use_mpp ? bits_m : bits_p;
-      recon <= use_ich ? ich_pixels : use_mpp ? recon_m : recon_p;
+      recon <= decided;
+      recon_block <= decided;
     end
   end
+
+  // Stage 1 of the next group reads the reconstruction from its own copies, so that
+  // no register drives all the predictors. Pixel k of that group takes the left
+  // neighbour from recon_left[40k+39:40k].
+  generate
+    for (k = 0; k < 3; k = k + 1) begin : left_copy
+      always @(posedge clk) begin
+        if (first_load)
+          recon_left[40*k+39:40*k] <= first_left;
+        else if (en)
+          recon_left[40*k+39:40*k] <= decided[119:80];
+      end
+    end
+  endgenerate
 
 endmodule

@@ -19,12 +19,18 @@ module predict (
   // original pixels in stage 0
   input      [119:0] orig,
 
+  // left neighbour of a first group, loaded into the copies
+  output             first_load,
+  output     [39:0]  first_left,
+
   // stage 1
-  input      [119:0] recon_last,
+  input      [119:0] recon_left,
+  input      [119:0] recon_block,
   input      [119:0] recon_prev,
-  output     [39:0]  left,
   output     [119:0] block,
   output     [23:0]  choice,
+  output     [119:0] above_b,
+  output     [119:0] slope,
   output     [143:0] diff_b,
   output     [143:0] diff_gradient
 );
@@ -122,17 +128,17 @@ module predict (
   endgenerate
 
   // mmap inputs: b and n per pixel, the left neighbour of group 0
-  wire [119:0] above_b = window0;
-  wire [119:0] above_n;
-  wire [39:0]  first_left;
+  wire [119:0] next_b = window0;
+  wire [119:0] next_n;
+  wire [39:0]  edge_left;
   wire [9:0]   midpoint = cfg_bpc10 ? 10'd512 : 10'd128;
 
-  assign above_n[39:0] = s4_first ? window0[39:0] : window1[119:80];
-  assign above_n[119:40] = window0[79:0];
+  assign next_n[39:0] = s4_first ? window0[39:0] : window1[119:80];
+  assign next_n[119:40] = window0[79:0];
 
   generate
     for (c = 0; c < 4; c = c + 1) begin : left0
-      assign first_left[10*c+9:10*c] = s4_above[c] ? window0[10*c+9:10*c] : midpoint;
+      assign edge_left[10*c+9:10*c] = s4_above[c] ? window0[10*c+9:10*c] : midpoint;
     end
   endgenerate
 
@@ -148,9 +154,9 @@ module predict (
   always @(posedge clk) begin
     if (en4) begin
       sad <= sad_total;
-      s5_b <= above_b;
-      s5_n <= above_n;
-      s5_left <= first_left;
+      s5_b <= next_b;
+      s5_n <= next_n;
+      s5_left <= edge_left;
       s5_first <= s4_first;
       s5_bp_allowed <= s4_bp_allowed;
       s5_above <= s4_above;
@@ -170,6 +176,7 @@ module predict (
   // stage 0: differences that do not wait for the left neighbour
   wire [143:0] diff_b_next;
   wire [143:0] diff_gradient_next;
+  wire [119:0] slope_next;
   wire [11:0]  above_b_next;
   wire [11:0]  below_b_next;
 
@@ -181,6 +188,7 @@ module predict (
         wire [11:0] n = {2'b00, s5_n[40*k+10*c+9:40*k+10*c]};
         assign diff_b_next[12*(4*k+c)+11:12*(4*k+c)] = x - b;
         assign diff_gradient_next[12*(4*k+c)+11:12*(4*k+c)] = x + n - b;
+        assign slope_next[40*k+10*c+9:40*k+10*c] = b[9:0] - n[9:0];
         assign above_b_next[4*k+c] = n[9:0] >= b[9:0];
         assign below_b_next[4*k+c] = n[9:0] <= b[9:0];
       end
@@ -194,10 +202,9 @@ module predict (
   reg [119:0] s1_n;
   reg [143:0] s1_diff_b;
   reg [143:0] s1_diff_gradient;
+  reg [119:0] s1_slope;
   reg [11:0]  s1_n_above_b;
   reg [11:0]  s1_n_below_b;
-  reg [39:0]  s1_left;
-  reg         s1_first;
   reg [3:0]   s1_above;
 
   always @(posedge clk) begin
@@ -208,28 +215,32 @@ module predict (
       s1_n <= s5_n;
       s1_diff_b <= diff_b_next;
       s1_diff_gradient <= diff_gradient_next;
+      s1_slope <= slope_next;
       s1_n_above_b <= above_b_next;
       s1_n_below_b <= below_b_next;
-      s1_left <= s5_left;
-      s1_first <= s5_first;
       s1_above <= s5_above;
     end
   end
 
   assign diff_b = s1_diff_b;
   assign diff_gradient = s1_diff_gradient;
+  assign above_b = s1_b;
+  assign slope = s1_slope;
 
-  // stage 1: the left neighbour and the current line arrive from the decision
-  wire [239:0] current = {recon_last, recon_prev};
+  // The decision loads the left neighbour of the next group into its copies, except
+  // after the first group of a line, whose left neighbour is loaded here instead.
+  assign first_load = en5 & s5_first;
+  assign first_left = s5_left;
 
-  assign left = s1_first ? s1_left : recon_last[119:80];
+  // stage 1: pixel k reads its own copy of the left neighbour
+  wire [239:0] current = {recon_block, recon_prev};
 
   generate
     for (k = 0; k < 3; k = k + 1) begin : pixel
       wire [2:0] source = k + 3 - {1'b0, s1_vector};
       assign block[40*k+39:40*k] = current[40*source +: 40];
       for (c = 0; c < 4; c = c + 1) begin : comp
-        wire [9:0] a = left[10*c+9:10*c];
+        wire [9:0] a = recon_left[40*k+10*c+9:40*k+10*c];
         wire [9:0] b = s1_b[40*k+10*c+9:40*k+10*c];
         wire [9:0] n = s1_n[40*k+10*c+9:40*k+10*c];
         wire       a_below_b = a < b;

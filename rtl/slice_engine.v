@@ -184,10 +184,15 @@ module slice_engine #(
 
   // prediction
   wire [119:0] recon_last;
+  wire [119:0] recon_left;
+  wire [119:0] recon_block;
   reg  [119:0] recon_prev;
-  wire [39:0]  left;
+  wire         first_load;
+  wire [39:0]  first_left;
   wire [119:0] block;
   wire [23:0]  choice;
+  wire [119:0] above_b;
+  wire [119:0] slope;
   wire [143:0] diff_b;
   wire [143:0] diff_gradient;
 
@@ -206,11 +211,15 @@ module slice_engine #(
     .en4         (stage[4]),
     .en5         (stage[5]),
     .orig        (orig_c),
-    .recon_last  (recon_last),
+    .first_load  (first_load),
+    .first_left  (first_left),
+    .recon_left  (recon_left),
+    .recon_block (recon_block),
     .recon_prev  (recon_prev),
-    .left        (left),
     .block       (block),
     .choice      (choice),
+    .above_b     (above_b),
+    .slope       (slope),
     .diff_b      (diff_b),
     .diff_gradient(diff_gradient)
   );
@@ -263,9 +272,11 @@ module slice_engine #(
     .cfg_fmt420(cfg_fmt420),
     .q         (q_now),
     .orig      (orig_c),
-    .left      (left),
+    .left      (recon_left),
     .block     (block),
     .choice    (choice),
+    .above_b   (above_b),
+    .slope     (slope),
     .diff_b    (diff_b),
     .diff_gradient(diff_gradient),
     .quotient  (quotient),
@@ -343,6 +354,8 @@ module slice_engine #(
     .ich_error (ich_error),
     .ich_pixels(ich_pixels),
     .ich_hit   (ich_hit),
+    .first_load(first_load),
+    .first_left(first_left),
     .grp_valid (rec_valid),
     .grp_first (rec_first),
     .grp_last  (rec_last),
@@ -354,7 +367,9 @@ module slice_engine #(
     .grp_index (rec_index),
     .grp_len   (rec_len),
     .rc_bits   (rc_bits),
-    .recon     (recon_last)
+    .recon     (recon_last),
+    .recon_left(recon_left),
+    .recon_block(recon_block)
   );
 
   always @(posedge clk) begin

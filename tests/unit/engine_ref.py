@@ -139,9 +139,12 @@ def code_column(words, cfg):
                 recon_m = [[0] * 4 for _ in range(3)]
                 mpp = [[0] * 4 for _ in range(3)]
                 h = (1 << q) // 2
+                clamped = 0
                 for k in range(3):
                     for c in range(n):
                         resid[k][c], recon_p[k][c] = quantize(x[k][c], pred[k][c], q, cfg.bpc)
+                        if recon_p[k][c] != pred[k][c] + (resid[k][c] << q):
+                            clamped += 1
                         mpp[k][c] = x[k][c] >> q
                         recon_m[k][c] = mpp[k][c] * (1 << q) + h
                 need = [max(size_of(resid[k][c]) for k in range(3)) if c < n else 0 for c in range(4)]
@@ -197,7 +200,7 @@ def code_column(words, cfg):
                     'size': sent, 'delta': [sent[c] - predicted[c] for c in range(4)],
                     'value': [[(mpp if mode == 2 else resid)[k][c] for k in range(3)] for c in range(4)],
                     'index': [j for j, _ in best] if use_ich else [0, 0, 0],
-                    'recon': recon, 'bp': use_bp,
+                    'recon': recon, 'bp': use_bp, 'clamped': clamped,
                 }
                 records.append(record)
 
@@ -328,8 +331,9 @@ def main():
         for r in records:
             f.write(record_hex(r) + '\n')
     modes = [r['mode'] for r in records]
-    print('groups %d  p %d  ich %d  mpp %d  bp %d' % (len(records), modes.count(0), modes.count(1),
-                                                     modes.count(2), sum(r['bp'] for r in records)))
+    print('groups %d  p %d  ich %d  mpp %d  bp %d  clamped %d' % (len(records), modes.count(0), modes.count(1),
+                                                                 modes.count(2), sum(r['bp'] for r in records),
+                                                                 sum(r['clamped'] for r in records)))
 
 
 if __name__ == '__main__':
