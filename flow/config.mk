@@ -59,4 +59,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export PLACE_SETUP_MARGIN = 20
-export PLACE_REPAIR_ARGS ?=
+# no threshold swaps in repair: with them the placed block went from 3% to 20% SLVT, against 15% at
+# the first closure; by sizes and buffers alone it met the clock with 8%
+export PLACE_REPAIR_ARGS ?= -skip_vt_swap
