@@ -224,7 +224,7 @@ module slice_engine #(
     .diff_gradient(diff_gradient)
   );
 
-  // quantizer of the group: slot by parity, filled two cycles after its bits
+  // quantizer of the group: slot by parity, filled the cycle after its bits
   reg [3:0] q_slot0;
   reg [3:0] q_slot1;
   reg       bits_parity;
@@ -252,9 +252,16 @@ module slice_engine #(
     end
   end
 
+  // the quantizer of the group in stage 1 is registered in stage 0, when the slot of its parity may be
+  // written in that same cycle
   wire [3:0] q_start = cfg_bpc10 ? 4'd2 : 4'd0;
   wire [3:0] q_kept = c_parity ? q_slot1 : q_slot0;
-  wire [3:0] q_now = c_start_q ? q_start : (rc_q_valid & (q_parity == c_parity)) ? rc_q : q_kept;
+  wire [3:0] q_next = c_start_q ? q_start : (rc_q_valid & (q_parity == c_parity)) ? rc_q : q_kept;
+  reg  [3:0] q_now;
+
+  always @(posedge clk)
+    if (stage[5])
+      q_now <= q_next;
 
   // stage 1
   wire [131:0] quotient;

@@ -69,10 +69,8 @@ module engine_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // rate control: q two cycles after the bits, from the buffer model
+  // rate control: q the cycle after the bits, from the buffer model
   integer fullness = 0;
-  reg [3:0] q_pipe [0:0];
-  reg       q_pipe_valid [0:0];
 
   function automatic [3:0] qf(input integer f);
     integer bpc;
@@ -94,9 +92,7 @@ module engine_tb;
 
   always @(posedge clk) begin
     integer next;
-    rc_q_valid <= q_pipe_valid[0];
-    rc_q <= q_pipe[0];
-    q_pipe_valid[0] <= 1'b0;
+    rc_q_valid <= 1'b0;
     if (rst_n && rc_bits_valid) begin
       next = (rc_first ? 0 : fullness) + 16 * rc_bits - 6 * cfg[2];
       if (next < 0)
@@ -104,8 +100,8 @@ module engine_tb;
       if (next > 1048575)
         next = 1048575;
       fullness <= next;
-      q_pipe_valid[0] <= 1'b1;
-      q_pipe[0] <= qf(next);
+      rc_q_valid <= 1'b1;
+      rc_q <= qf(next);
     end
   end
 
@@ -189,7 +185,6 @@ module engine_tb;
     $readmemh({dir, "/stim.hex"}, stim);
     $readmemh({dir, "/exp.hex"}, expect_rec);
     total = cfg[7];
-    q_pipe_valid[0] = 1'b0;
 
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
