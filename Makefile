@@ -1,0 +1,52 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+SIGNOFF = signoff run signoff/leech_dsc.toml
+JOBS ?= 4
+BENCH_DIR = build/bench
+PLACED_DEF = build/flow/results/asap7/leech_dsc/base/3_place.def
+
+.PHONY: all model bench bench-two signoff-function place image check-floorplan early ci signoff clean
+
+all: ci
+
+# reference model and test cases
+model:
+	python3 model/gen_cases.py
+	python3 model/gen_cases.py --engines 2
+	python3 model/gen_cases.py --selftest
+
+# every run of the bench, as sign-off runs it
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# the two-engine build on its own cases
+bench-two:
+	sh scripts/bench_two_engines.sh $(BENCH_DIR)/two
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+# layout through global and detailed placement
+place: synth
+	$(MAKE) -C flow place NUM_CORES=$(JOBS)
+
+image: place
+	$(MAKE) -C flow image
+
+check-floorplan: place
+	$(MAKE) -C flow check
+
+early: place
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
+
+# what CI runs at every landing
+ci: signoff-function place equiv-placed early check-floorplan
+
+signoff:
+	$(SIGNOFF)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan of Leech-DSC was reviewed before design work against the
+requirements alone, and a second set of cases was raised later by reading the
+plan again. Each finding below is a case that breaks the plan as first
+written. The table gives the fix now in the specification and the testbench
+run or layout run that covers it. Testbench runs are named by their plusargs
+(``test=NAME``) and the cases they drive by their file names in
+``tests/cases``.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Slice 0 sent a whole chunk before slice 1. At 8 bits a pixel slice 1
+       would have to hold a 30,720-bit chunk in a 16,384-bit store, so both
+       engines stall in the first line and the block deadlocks.
+     - The two slices leave interleaved word by word, tagged by
+       ``out_slice``. The link layer orders the chunks.
+     - ``test=workload`` at 10 bits a pixel with the sink always ready.
+       The integration notes describe ``out_slice``.
+   * - R2
+     - serious
+     - With only one slice draining at a time the output reached
+       25.6 Gbit/s, 4,000 source pixels a kilocycle.
+     - Both rate buffers drain at once, each within its own read slots.
+     - ``test=workload`` prints ``pixels_per_kcycle``, at least 5,940.
+   * - R3
+     - serious
+     - The size of group g set the quantizer of group g+1, a loop that
+       contains the left-neighbour loop and cannot close in two cycles.
+     - The size of group g sets the quantizer of group g+2, as in DSC.
+     - Every case compares model and RTL word for word, and the quantizer
+       moves every few groups in ``burst`` and ``store_bound``. Placed timing
+       of the loop paths.
+   * - R4
+     - serious
+     - The substream balance FIFOs were in neither the memory plan nor the
+       area plan.
+     - Each engine's rate buffer macro holds every coded bit not yet sent,
+       in one region for each substream (see C1 to C3).
+     - ``test=store`` drives the regions to their limit. ``test=pps``
+       refuses a PPS beyond the limits.
+   * - R5
+     - serious
+     - In 4:2:0 chroma is predicted from the same component two lines up.
+       A buffer with only the line above predicts Cb from Cr.
+     - The line buffer word pair holds the last Cb line and the last Cr line
+       beside Y, and writes back the chroma that a line does not update.
+     - ``test=formats`` (``f420_8``, ``f420_10``, four lines or more).
+   * - R6
+     - serious
+     - With ``out_ready`` registered at the pin, the output stage drops a word
+       or sends it twice.
+     - ``out_ready`` drives the output stage's load and the FIFO read
+       directly.
+     - ``test=stalls`` with random ``out_ready``, every word checked once and
+       in order.
+   * - R7
+     - serious
+     - A clock gate whose enable is low during reset keeps its registers from
+       the synchronous reset.
+     - ``clock_gate`` adds the domain's reset to its enable.
+     - Four-state simulation: no control output unknown after reset.
+       ``test=core_reset`` and ``test=link_reset``.
+   * - R8
+     - serious
+     - Line buffer banks collide at the line wrap for some group counts
+       (342 groups with a fetch distance of 2).
+     - Reads are fetched ahead into a queue and a write never meets a read on
+       one bank, for every width that a PPS may carry.
+     - ``test=width`` (``odd_width``: 17 and 342 groups).
+   * - R9
+     - serious
+     - With one engine both slices fell into one engine's context and five
+       banks held half a line.
+     - With one engine, one slice a line of up to 7,680 pixels and ten
+       banks.
+     - The one-engine build and its run of ``one_engine``.
+   * - R10
+     - serious
+     - Engine 0 did not fit the upper arm of the L.
+     - The engine boundary is at about 0.4 H, with channels of at least
+       14 um shared by facing macros.
+     - Placement run: density map and no overflow at global route.
+   * - R11
+     - serious
+     - A 30 ps margin is less than the kit update's cost (about 16 ps for an
+       SLVT flop and 2.6% of path delay for wire capacitance).
+     - The first closure keeps 40 ps, flops in LVT and SLVT at 15% or less.
+     - Sign-off slack and SLVT share of the first closure, and the ECO's
+       sign-off.
+   * - R12
+     - minor
+     - A word offered in the cycle that ``rst_n`` falls was counted by the
+       source and dropped.
+     - ``in_ready`` and ``out_valid`` are gated by the asynchronously
+       asserted reset.
+     - ``test=reset_edge``.
+   * - R13
+     - minor
+     - 240 x 150 um gives 54% utilization, not 52%.
+     - The outline is derived from the counted area.
+     - The floorplan check at RTL freeze.
+   * - R14
+     - minor
+     - Hold buffers at the macros cost about 150 ps of setup at SS.
+     - Counted in the budgets, with room in the pin channels.
+     - Placed timing of the macro input paths.
+
+Cases raised later
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - 10-bit 4:2:2 at 10 bits a pixel, buffer model nearly empty, then fifty
+       groups of texture at 120 bits each. The macro took one 64-bit write a
+       group, so 2,800 of the 6,000 bits had no storage while ``in_ready``
+       stayed high.
+     - Completed words wait in a six-word write queue that has priority at
+       the macro, so up to 64 bits a cycle can be written, more than the
+       122 bits a group that MPP allows. ``in_ready`` falls on the regions'
+       fill, which counts the queue.
+     - ``burst`` in ``test=store``.
+   * - C2
+     - serious
+     - 250 flat groups at 8 bits each while the link holds ``out_ready`` low
+       for 500 cycles. A FIFO of unit sizes for the mux model would need
+       6,000 flops and overflows.
+     - No unit sizes are queued. The mux requests are computed as each
+       group is coded and queued as two-bit substream numbers, and
+       ``in_ready`` also falls when the request queue lacks room for the
+       groups in flight.
+     - ``flat_after_texture`` in ``test=store``, with long ``out_ready``
+       stalls.
+   * - C3
+     - serious
+     - With 48-bit mux words packed into 64-bit storage words, a requested
+       mux word could end in a storage word not yet full, which waits for
+       48 more groups of a 1-bit substream. The store then needs
+       16,532 bits.
+     - Mux words are 64 bits, the size of a storage word, so a requested
+       word is written as soon as it is complete. Each substream has its own
+       region of 64 words. The specification derives a region's bound
+       (43 words while the output waits for a word) and the ``in_ready``
+       threshold of 52 words.
+     - ``chroma_flat`` and ``store_bound`` in ``test=store``.
+   * - C4
+     - serious
+     - A core reset clears the write pointer, which can reach the link side
+       through its synchronizer a cycle before the reset does. The link side
+       then sees a full FIFO and sends stale words. A short link reset fails
+       alike.
+     - Neither side clears its pointer while the other may still compare
+       against it. Each side stops transfers when it sees the other in
+       reset, clears, and reports the clear, and transfers restart only when
+       both have cleared and both resets have ended.
+     - ``test=core_reset``, ``test=link_reset`` and ``test=reset_edge``,
+       with the clocks' phases drifting.
+   * - C5
+     - serious
+     - The early history match of group g+1 against the entries before
+       group g's update chose entry 31, which a P-mode update of group g
+       pushes out, while the true best was a surviving entry with a larger
+       error.
+     - The final choice equals a match after the update. The entries that a
+       P-mode update pushes out are kept apart from the survivors in the
+       search and are counted only when group g used ICH, and group g's new
+       pixels are matched a cycle early from its two candidate
+       reconstructions.
+     - The ICH unit bench (tests/unit) and ``ich_palette`` in ``test=ich``.

@@ -1,0 +1,234 @@
+Leech-DSC interface
+===================
+
+Leech-DSC takes groups of six source pixels on a 128-bit sample bus in the core
+clock domain and sends the coded slices on a 128-bit output bus in the link
+clock domain. Both buses use a valid/ready handshake. The block has no
+registers that software can reach: the picture parameter set (PPS) arrives
+in-band ahead of each frame. This document gives what is seen at the ports.
+The coding itself is in the specification (chapter Coding).
+
+Ports
+-----
+
+=============== ===== ===== ========= ===== =========================================
+port            dir   width clock     edge  function
+=============== ===== ===== ========= ===== =========================================
+clk             in    1               south core clock, 800 MHz
+rst_n           in    1               south core reset, active low
+in_data         in    128   clk       west  group (``in_cfg`` low) or PPS word
+in_cfg          in    1     clk       west  PPS word
+in_valid        in    1     clk       west  a word is offered
+in_ready        out   1     clk       west  the offered word is taken at this edge
+in_error        out   1     clk       west  sticky error flag
+link_clk        in    1               notch link clock, 400 MHz, asynchronous to clk
+link_rst_n      in    1               notch link reset, active low
+out_data        out   128   link_clk  notch coded word or PPS word
+out_cfg         out   1     link_clk  notch PPS word
+out_slice       out   1     link_clk  notch slice of a coded word
+out_last        out   1     link_clk  notch last word of a slice
+out_valid       out   1     link_clk  notch a word is offered
+out_ready       in    1     link_clk  notch the sink takes the word
+scan_in         in    8               south scan chain inputs
+scan_out        out   8               south scan chain outputs
+scan_en         in    1               south scan shift enable
+test_mode       in    1               south reset synchronizer bypass
+=============== ===== ===== ========= ===== =========================================
+
+"Notch" is the south-facing edge of the notch in the L outline, where the
+HDMI link-layer controller sits. All inputs are sampled, and all outputs
+driven, by registers next to the pins, except ``out_ready``, which acts on the
+output stage directly (see `Output bus`_).
+
+Timing at the ports
+-------------------
+
+============================  ==========  ==================================
+ports                         clock       budget outside the block
+============================  ==========  ==================================
+in_data, in_cfg, in_valid     clk         560 ps of the 1,250 ps period
+in_ready, in_error            clk         560 ps
+out_data, out_cfg, out_slice, link_clk    1,000 ps of the 2,500 ps period
+out_last, out_valid
+out_ready                     link_clk    1,000 ps
+rst_n, link_rst_n             none        asynchronous
+scan_in, scan_out             clk         2,000 ps of the 10 ns shift period
+============================  ==========  ==================================
+
+Budgets count from the mean arrival of the clock at the block's registers.
+Each input sees the drive of a BUFx2 cell and each output a load of 5 fF.
+
+Sample bus
+----------
+
+A word is taken at a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both high. The source may raise or drop ``in_valid`` at any
+edge and may change the word while it is not taken. ``in_ready`` may be high
+while ``in_valid`` is low, and says only whether a word offered at that edge
+would be taken.
+
+Word types
+~~~~~~~~~~
+
+A word with ``in_cfg`` high is a PPS word, and a frame begins with eight of
+them in a row. Every other word is one group: six source pixels in 10-bit
+fields. The layouts are in the specification (Sample words, Picture parameter
+set). With two engines the data words of a frame alternate between the
+slices, left slice first: word 2j is group j of the left slice and word 2j+1
+group j of the right slice, line by line.
+
+When in_ready is high
+~~~~~~~~~~~~~~~~~~~~~
+
+``in_ready`` is low in these cases and high otherwise:
+
+- during a core reset, from the edge at which ``rst_n`` is first seen low,
+  and until the reset synchronizer has released the core (two ``clk``
+  edges after ``rst_n`` rises);
+- for a data word, in a cycle that is not the slot of the engine that the
+  word goes to (with two engines the slots alternate, so an always-valid
+  source sees ``in_ready`` high in every cycle; with one engine, every other
+  cycle);
+- for a data word, while the engine's rate buffer lacks room for the groups
+  that it may still have in flight, which happens when the link stalls the
+  output;
+- after the eighth word of a PPS, until the previous frame has left the
+  engines and the PPS has been forwarded to the output.
+
+A word that the block drops (see `Errors`_) is still taken.
+
+Errors
+~~~~~~
+
+``in_error`` rises in the cycle after the word that causes it is taken, and
+stays high until a PPS is accepted or the core is reset.
+
+==============================  ===============================================
+word taken                      outcome
+==============================  ===============================================
+eighth word of a PPS that       the PPS is dropped and no frame opens, so the
+breaks a rule of the PPS table  data words that follow are stray
+data word after fewer than      short PPS: the partial PPS and the data word
+eight PPS words                 are dropped
+PPS word during a frame         misplaced: the word is dropped and the frame
+                                goes on
+data word with no frame open    stray: dropped
+==============================  ===============================================
+
+A frame is open from its accepted PPS until its last data word is taken.
+
+Output bus
+----------
+
+A word is taken at a rising edge of ``link_clk`` at which ``out_valid`` and
+``out_ready`` are both high. ``out_valid`` stays high, and the word stays the
+same, until it is taken. ``out_ready`` drives the output stage's load enable
+and the link FIFO's read directly, so a sink may drop it at any edge without
+losing or repeating a word.
+
+Word order
+~~~~~~~~~~
+
+For each accepted PPS the output carries its eight words (``out_cfg`` high,
+``out_slice`` and ``out_last`` low), then the coded words of the frame's
+slices. Each coded word holds two 64-bit mux words of one slice, the first in
+bits 127 to 64. ``out_slice`` names the slice (0 is the left one), and
+``out_last`` marks the last word of each slice. The words of each slice are in
+order. The words of the two slices are interleaved in an order that depends on
+the content and on the stalls, and the link layer must use ``out_slice``
+rather than position. A frame's PPS words come after the last word of the
+previous frame and before any coded word of their own frame.
+
+Throughput
+~~~~~~~~~~
+
+With two engines the block takes one group a ``clk`` cycle from an
+always-valid source, 6 source pixels a cycle. The coded data average at most
+48 Gbit/s at 10 bits a pixel, against 51.2 Gbit/s that the output can carry.
+Bursts above the output rate are held in the rate buffers, and a sink that
+stalls long enough makes ``in_ready`` fall without loss.
+
+Where requests meet
+-------------------
+
+=============================  ===========================================
+resource                       outcome
+=============================  ===========================================
+line buffer bank, read and     never in one cycle: the write waits in a
+write                          short queue, the read goes first, and the
+                               fetch runs far enough ahead that no group
+                               waits
+rate buffer macro, write and   writes go first; reads take the other cycles
+read                           and are enough for the output rate
+rate buffer region full        ``in_ready`` falls before any region can
+                               overflow; the region drains as the output
+                               takes its words
+link FIFO full                 the core side holds its word until a slot
+                               frees; nothing is lost
+link FIFO empty                ``out_valid`` is low
+link FIFO read and write in    both happen; the pointers cross through
+one cycle                      two-stage synchronizers, so a word becomes
+                               visible on the other side two to three edges
+                               after it is written or freed
+PPS word during a frame        dropped as misplaced (`Errors`_)
+new PPS while the previous     taken; ``in_ready`` stays low after its
+frame is still being coded     eighth word until the previous frame has left
+two engines, one output word   round robin between the slices that have a
+                               full word ready; PPS words go first
+=============================  ===========================================
+
+Resets
+------
+
+The two resets are independent. Each is asserted asynchronously and released
+by a two-stage synchronizer in its own clock domain.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+========================  ====================================================
+when                      what happens
+========================  ====================================================
+edge at which rst_n is    ``in_ready`` is low; a word offered at this edge is
+first seen low            not taken. All core state is cleared over the next
+                          edges, ``in_error`` included.
+during the reset          nothing is taken. The link side sees the core reset
+                          through its synchronizer, stops reading, drops the
+                          words left in the link FIFO and lowers
+                          ``out_valid``. The frame in flight is not finished
+                          (no ``out_last`` for it).
+rst_n rises               two ``clk`` edges later the core leaves reset;
+                          ``in_ready`` rises, and the first word may be taken
+                          at that edge. The link FIFO restarts when both sides
+                          have cleared their pointers.
+after the reset           the first output word is the first word of the next
+                          accepted PPS.
+========================  ====================================================
+
+Link reset alone
+~~~~~~~~~~~~~~~~
+
+==========================  ==================================================
+when                        what happens
+==========================  ==================================================
+link_rst_n falls            ``out_valid`` falls at once, and no word is taken
+                            at the next ``link_clk`` edge.
+during the reset            input is taken as usual and coded. The core side
+                            sees the link reset through its synchronizer,
+                            empties its side of the link FIFO and drops all
+                            output.
+link_rst_n rises            two ``link_clk`` edges later the output stage
+                            leaves reset. The core side goes on dropping
+                            output until a PPS is accepted after the link
+                            reset has ended; that PPS and its frame are sent.
+==========================  ==================================================
+
+Integration notes
+-----------------
+
+- The link layer cuts each slice's stream into chunks by ``out_slice`` and
+  ``out_last``; the block does not count chunk_size.
+- Both clocks must run for a reset to take effect on both sides of the link
+  FIFO, since each side learns of the other's reset through a synchronizer.
+- In scan shift both clocks run at 10 ns, ``scan_en`` is high and
+  ``test_mode`` bypasses the reset synchronizers.
