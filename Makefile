@@ -8,7 +8,7 @@ JOBS ?= 4
 BENCH_DIR = build/bench
 PLACED_DEF = build/flow/results/asap7/leech_dsc/base/3_place.def
 
-.PHONY: all model bench bench-two signoff-function place image check-floorplan early ci signoff clean
+.PHONY: all model bench bench-two signoff-function place image picture check-floorplan early ci signoff clean
 
 all: ci
 
@@ -38,6 +38,11 @@ image: place
 
 check-floorplan: place
 	$(MAKE) -C flow check
+	sh tests/floorplan/run_bad_input.sh
+
+# the README's picture, from the placed DEF
+picture: place
+	python3 flow/image.py $(PLACED_DEF) doc/images/placement.png 800
 
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early

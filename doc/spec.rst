@@ -14,8 +14,8 @@ reference model (``model/leech_dsc_model.py``), the RTL and the testbench agree
 bit for bit.
 
 The block is one level, ``leech_dsc``, implemented flat. The size parameter
-``NUM_ENGINES`` is 2 (the value set after the first synthesis, see
-`Size`_) and may be 1.
+``NUM_ENGINES`` may be 1 or 2 and is 1 (see `Size`_): one engine codes one
+slice a line, up to 7,680 pixels wide.
 
 Terms
 -----
@@ -398,14 +398,15 @@ have cleared and both resets have ended.
 Memories
 --------
 
-All 12 macros are ``fakeram_256x64`` (single port, 256 words of 64 bits,
-16.72 x 42 um, no write mask) behind the wrapper ``sram_256x64``.
+All macros are ``fakeram_256x64`` (single port, 256 words of 64 bits,
+16.72 x 42 um, no write mask) behind the wrapper ``sram_256x64``: 11 with one
+engine, 12 with two.
 
 Line buffer
 ~~~~~~~~~~~
 
-Each engine keeps the reconstructed line above in five macros (ten with one
-engine), which hold 640 groups (1,280). Group g lives in bank g mod B at words
+The engine keeps the reconstructed line above in ten macros (five in each
+engine of a two-engine build), which hold 1,280 groups (640). Group g lives in bank g mod B at words
 2 (g div B) and 2 (g div B) + 1. The word pair holds Y0 to Y5 of the line
 above, the last Cb line and the last Cr line (12 samples of 10 bits, 120
 bits). In 4:2:0 the chroma that a line does not update is written back as it
@@ -460,9 +461,73 @@ wrappers                ``sram_256x64``, ``clock_gate``,
                         ``sync_2ff``, ``reset_sync``
 ======================  ==========================================  ========
 
+Engine pipeline
+---------------
+
+A group taken in cycle i loads the line-above window at i+2, sums the block
+prediction costs in i+3 and i+4, and sends its pixels to the color history at
+i+4. The history's error units run in i+5, stage 1 (prediction from the left
+neighbour, quantization and reconstruction) in i+6, and stage 2 (the mode
+decision) in i+7. The decision's registers update the history, the predicted
+sizes, the line buffer and the entropy coder at i+8, and its bits reach rate
+control, which returns the quantizer of the group after next one cycle later.
+Consecutive groups of an engine are two or more cycles apart, so the left
+neighbour and the history each close in two cycles, and the quantizer of group
+g+2 is ready in its stage 0.
+
+The color history keeps the three entries that a P-mode update would push out
+(29 to 31) apart from the 29 that always survive, and matches each pixel a
+cycle early against both candidate reconstructions of the previous group, so
+that the choice equals a match after the previous group's update.
+
+Floorplan
+---------
+
+The outline is an L: a bounding rectangle W x H with W = 1.6 H, less a notch
+of 0.4 W x 0.45 H at the northeast corner for the HDMI link-layer controller.
+The L's area is 0.82 W H, and its core holds the cells after scan and the
+macros at 52% utilization. The flow derives W and H from the synthesized
+netlist, counting each flip-flop at the size of its scan twin. At the first
+placement (run r02 B) that gave a core of 291.6 x 182.25 um, an L core of
+43,570 um2 and 52.0% utilization. The outline is fixed at RTL freeze.
+
+Sample input enters on the west edge, the coded output and the link clock
+leave on the notch's south-facing edge, and the core clock, reset and scan
+ports are on the south edge. The ten line-buffer banks stand in two rows of
+five along the north and south edges, facing pairs (MY beside R0) sharing a
+pin channel of 16 um, and the rate buffer stands under the notch edge with its
+pins toward the output logic. The color history has a placement region at 60%
+density in the middle of the lower band. Signals route on M1 to M7, and M8
+and M9 carry the power mesh, whose M9 straps are the block's supply pins.
+
 Size
 ----
 
-The cell count of each unit is recorded at the first synthesis in the run
-records. ``NUM_ENGINES`` is set to the value whose count comes nearest 54,000
-cells.
+The first synthesis (run r01) counted each unit. One engine is about 84,000
+cells, of which the color history is about 49,600: its 114 error units take
+about 226 cells each, and the least search that keeps the exact tie order over
+an update takes most of the rest. The block is 97,227 cells with one engine
+and 183,738 with two, so ``NUM_ENGINES`` is 1, the value nearest 54,000. One
+engine takes a group every two cycles, 2.4 Gpixel/s, which is enough for 8K60
+and not for 8K120, so the throughput goal of two engines is not met.
+
+============================  ==========
+unit                          cells
+============================  ==========
+color history                 49,608
+rate buffer                   8,498
+quantizer and reconstruction  6,809
+prediction                    6,698
+link FIFO                     5,207
+entropy coder                 4,771
+mode decision                 3,740
+input formatter               3,658
+line buffer                   2,249
+engine glue                   1,743
+output muxer                  1,334
+output stage                  1,411
+PPS decode                    736
+rate control                  185
+top and synchronizers         580
+total                         97,227
+============================  ==========

@@ -7,6 +7,7 @@ import klayout.lay as lay
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 def_file, png_file = sys.argv[1], sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -20,4 +21,4 @@ view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image_with_options(png_file, 1600, 1100, 0, 0, 0, db.DBox(), False)
+view.save_image_with_options(png_file, width, width * 11 // 16, 0, 0, 0, db.DBox(), False)

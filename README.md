@@ -1,0 +1,91 @@
+# Leech-DSC
+
+Leech-DSC is a display stream compression encoder for the HDMI 2.1 transmit
+path of an 8K television SoC. It codes YCbCr 4:2:2 and 4:2:0 natively at 8 and
+10 bits a component, with MMAP, block and midpoint prediction, a 32-entry
+indexed color history, delta size unit coding into substreams, and a buffer
+model that sets the quantizer. It is built in ASAP7 for an 800 MHz core clock
+and a 400 MHz link clock. The specification is in `doc/spec.rst`, the ports in
+`doc/interface.rst`, and the plan's review in `doc/design_review.rst`.
+
+This build has one slice engine (`NUM_ENGINES` = 1), the engine count whose
+cell count comes nearest the specification's 54,000: about 99,000 cells and 11
+`fakeram_256x64` macros (ten line-buffer banks and one rate buffer). Two
+engines give 184,000 cells.
+
+![Placed layout](doc/images/placement.png)
+
+The picture is run r02 B's placed DEF at commit c2b6196, drawn by
+`flow/image.py`: the L outline with the notch at the northeast, line-buffer
+banks along the north and south edges, the rate buffer under the notch edge,
+and the color history's region in the middle.
+
+## Targets and results
+
+The design is **not signed off**. The figures below are from the runs in
+`runs/`.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed WNS +85.4 ps after the placement stage's setup repair, -88.1 ps before it (ideal clocks, estimated wires) | r02 B, c2b6196 |
+| link clock | 2.5 ns | placed slack +948.7 ps | r02 B, c2b6196 |
+| throughput | 5,940 source pixels a kilocycle | 3,000 with one engine (open) | bench `test=workload` |
+| size | about 54,000 cells | 99,132 synthesized cells | r01, r02 B |
+| utilization | 52% at the floorplan | 52.0% over the L core (291.6 x 182.25 um) | r02 B, c2b6196 |
+| SLVT share | at most 25%, 15% at the first closure | 13.2% placed | r02 B, c2b6196 |
+| scan | 8 chains | 8 chains of 1,790 or 1,791 flops | r02 B, c2b6196 |
+| setup uncertainty, hold | 35 ps core, 70 ps link, 8 ps hold | in `constraints/` | |
+| static IR drop | 3% on VDD and VSS | not run | |
+| hold at FF, clock tree, routing, DRC, LVS | sign-off | not run | |
+
+## What is closed and what is open
+
+Closed: the full-size RTL passes every run of the block testbench against the
+reference model, and the mutants run in CI; the synthesized and the placed
+netlists are checked for equivalence with the RTL; the placed design meets the
+core clock at the slow corner after the placement stage's repair.
+
+Open, each listed in `signoff/pending` or in the run records:
+
+- the throughput goal, which one engine cannot reach;
+- the locked planned size of 108,000 cells, twice the specification's;
+- clock trees, routing, extraction, the full sign-off in both modes, power and
+  IR drop, the scan shift simulation and the four-state check.
+
+## Building and testing
+
+The project needs the sign-off command `signoff`, which judges every check,
+and the team's synthesis, place and route, simulation and equivalence tools,
+which `tools/README.rst` names with their versions and steps. Verilator,
+OpenROAD-flow-scripts with the ASAP7 platform, KLayout and Python 3.11 are used
+as installed.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutant checks; the flow
+through detailed placement (synthesis, floorplan, scan, placement), which stops
+on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply; the equivalence check of the placed netlist
+against the RTL; `signoff run --early` on the placed DEF; and the floorplan
+check.
+
+Other targets: `make model` writes the cases, `make bench` runs the testbench
+through the sign-off command, `make bench-two` runs the two-engine build,
+`make synth`, `make place`, `make image` and `make signoff`.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | the RTL, one module a file |
+| `tb/` | the block testbench and simulation models of the macro and the clock gate |
+| `model/` | the reference model and the case generator |
+| `tests/` | generated cases, unit benches, the floorplan check's bad input |
+| `constraints/` | one SDC for each mode |
+| `flow/` | the layout flow's settings and hook scripts |
+| `tools/` | everything that names the team's tools |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | the table of runs and their records |
