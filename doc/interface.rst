@@ -82,9 +82,10 @@ When in_ready is high
 
 ``in_ready`` is low in these cases and high otherwise:
 
-- during a core reset, from the edge at which ``rst_n`` is first seen low,
-  and until the reset synchronizer has released the core (two ``clk``
-  edges after ``rst_n`` rises);
+- during a core reset, from the moment ``rst_n`` falls (the reset is
+  asserted asynchronously and gates ``in_ready``), until the third ``clk``
+  edge after ``rst_n`` rises (two edges for the reset synchronizer, one for
+  the registered ready);
 - for a data word, in a cycle that is not the slot of the engine that the
   word goes to (with two engines the slots alternate, so an always-valid
   source sees ``in_ready`` high in every cycle; with one engine, every other
@@ -100,8 +101,10 @@ A word that the block drops (see `Errors`_) is still taken.
 Errors
 ~~~~~~
 
-``in_error`` rises in the cycle after the word that causes it is taken, and
-stays high until a PPS is accepted or the core is reset.
+``in_error`` rises in the cycle after the word that causes it is taken. A
+refused PPS raises it once its checks are done, 18 cycles after its eighth
+word, while ``in_ready`` is low. It stays high until a PPS is accepted (again
+once the checks are done) or the core is reset.
 
 ==============================  ===============================================
 word taken                      outcome
@@ -197,10 +200,11 @@ during the reset          nothing is taken. The link side sees the core reset
                           words left in the link FIFO and lowers
                           ``out_valid``. The frame in flight is not finished
                           (no ``out_last`` for it).
-rst_n rises               two ``clk`` edges later the core leaves reset;
-                          ``in_ready`` rises, and the first word may be taken
-                          at that edge. The link FIFO restarts when both sides
-                          have cleared their pointers.
+rst_n rises               two ``clk`` edges later the core leaves reset, and
+                          ``in_ready`` rises after the third edge, so the first
+                          word may be taken at the fourth. The link FIFO
+                          restarts when both sides have cleared their
+                          pointers.
 after the reset           the first output word is the first word of the next
                           accepted PPS.
 ========================  ====================================================
