@@ -14,7 +14,8 @@ module link_out (
 );
 
   reg         valid_q;
-  reg [130:0] word_q;
+  reg [2:0]   tag_q;
+  reg [127:0] word_q;
 
   // out_ready goes straight to the load, a registered ready would repeat or lose a word
   wire load = rd_valid & (~valid_q | out_ready);
@@ -32,15 +33,23 @@ module link_out (
       valid_q <= 1'b0;
   end
 
+  // the word's flags are control outputs and are cleared by the link reset
   always @(posedge link_clk) begin
-    if (load)
-      word_q <= rd_data;
+    if (!link_rst_n)
+      tag_q <= 3'b000;
+    else if (load)
+      tag_q <= rd_data[130:128];
   end
 
-  assign out_data = word_q[127:0];
-  assign out_last = word_q[128];
-  assign out_slice = word_q[129];
-  assign out_cfg = word_q[130];
+  always @(posedge link_clk) begin
+    if (load)
+      word_q <= rd_data[127:0];
+  end
+
+  assign out_data = word_q;
+  assign out_last = tag_q[0];
+  assign out_slice = tag_q[1];
+  assign out_cfg = tag_q[2];
 
   // low from the asynchronous assertion of the link reset
   assign out_valid = valid_q & link_rst_n;
