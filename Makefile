@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+include tests/checks.mk
 
 SIGNOFF = signoff run signoff/leech_dsc.toml
 JOBS ?= 4
@@ -48,7 +49,7 @@ early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
 # what CI runs at every landing
-ci: signoff-function place equiv-placed early check-floorplan
+ci: signoff-function xcheck xcheck-bad place equiv-placed early check-floorplan scan-shift scan-shift-bad
 
 signoff:
 	$(SIGNOFF)
