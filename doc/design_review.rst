@@ -28,14 +28,16 @@ Findings of the first review
        engines stall in the first line and the block deadlocks.
      - The two slices leave interleaved word by word, tagged by
        ``out_slice``. The link layer orders the chunks.
-     - ``test=workload`` at 10 bits a pixel with the sink always ready.
-       The integration notes describe ``out_slice``.
+     - ``test=workload`` of the two-engine build (``make bench-two``) at
+       10 bits a pixel with the sink always ready. The integration notes
+       describe ``out_slice``.
    * - R2
      - serious
      - With only one slice draining at a time the output reached
        25.6 Gbit/s, 4,000 source pixels a kilocycle.
      - Both rate buffers drain at once, each within its own read slots.
-     - ``test=workload`` prints ``pixels_per_kcycle``, at least 5,940.
+     - ``test=workload`` prints ``pixels_per_kcycle``: 6,000 with two
+       engines. The build has one engine (3,000), and the goal stays open.
    * - R3
      - serious
      - The size of group g set the quantizer of group g+1, a loop that
@@ -72,22 +74,28 @@ Findings of the first review
      - A clock gate whose enable is low during reset keeps its registers from
        the synchronous reset.
      - ``clock_gate`` adds the domain's reset to its enable.
-     - Four-state simulation: no control output unknown after reset.
-       ``test=core_reset`` and ``test=link_reset``.
+     - ``make xcheck``: no control output unknown after reset (it found the
+       output word's flags without reset, now fixed). ``test=core_reset`` and
+       ``test=link_reset``. The check does not show a gate without the reset
+       term, because the registers behind explicit gates (the history
+       entries) reach no control output while the block is idle.
    * - R8
      - serious
      - Line buffer banks collide at the line wrap for some group counts
        (342 groups with a fetch distance of 2).
      - Reads are fetched ahead into a queue and a write never meets a read on
        one bank, for every width that a PPS may carry.
-     - ``test=width`` (``odd_width``: 17 and 342 groups).
+     - ``test=width`` (``odd_width``: 34 and 684 groups with one engine, 17
+       and 342 with two), and the line buffer's unit bench over every group
+       count from 16 to 1,280.
    * - R9
      - serious
      - With one engine both slices fell into one engine's context and five
        banks held half a line.
      - With one engine, one slice a line of up to 7,680 pixels and ten
        banks.
-     - The one-engine build and its run of ``one_engine``.
+     - The build has one engine, and every testbench run uses it; the
+       two-engine build runs on its own cases (``make bench-two``).
    * - R10
      - serious
      - Engine 0 did not fit the upper arm of the L.
