@@ -220,6 +220,34 @@ def paint_screen(picture, i0, i1, rng, palette):
             del recent[:-16]
 
 
+def paint_reorder(picture, i0, i1, rng):
+    # Eleven groups of new colours fill the history. An ICH group then takes one entry below
+    # 24 and two above it, which moves entry 24 to 26, and entry 26 is used two groups later.
+    for y in range(picture.height):
+        colours = []
+        while len(colours) < 33:
+            colour = random_colour(rng, picture.top)
+            if colour not in colours:
+                colours.append(colour)
+        history = list(reversed(colours))[:32]
+        deep = sorted(rng.below(7) + 25 for _ in range(2))
+        while deep[0] == deep[1]:
+            deep = sorted(rng.below(7) + 25 for _ in range(2))
+        used = [rng.below(24)] + deep
+        picked = [history[j] for j in used]
+        moved = history[24]
+        rest = [history[j] for j in range(32) if j not in used]
+        history = picked + rest
+
+        rows = colours + [picked[2], picked[0], picked[1]]
+        rows += [history[0], history[2], history[1]]
+        rows += [history[rng.below(3)], moved, history[rng.below(3)]]
+        flat = random_colour(rng, picture.top)
+        rows += [flat] * (i1 - i0 - len(rows))
+        for i, colour in enumerate(rows):
+            picture.put(i0 + i, y, *colour)
+
+
 def paint_mixed(picture, i0, i1, rng, palette):
     i = i0
     while i < i1:
@@ -423,6 +451,8 @@ def case_ich_palette():
     words = frame_words(rng, picture, False, 128, 6, junk=True)
     picture = picture_of(rng, 384, 4, 8, paint_screen, palette, engines=2)
     words += frame_words(rng, picture, True, 128, 4, junk=True)
+    picture = picture_of(rng, 192, 2, 8, paint_reorder, engines=2)
+    words += frame_words(rng, picture, False, 160, 1, junk=True)
     return ENGINES, words
 
 
