@@ -66,4 +66,21 @@ Run B's worst clk path after repair runs inside the ICH, from
 ``u_ich.match_copy[162]`` to ``u_ich.group_least[141]``, with 85 ps to
 spare. The placed hold figures are on ideal clocks and say nothing yet.
 
+Run B's placed database, timed again by group at the slow corner (ideal
+clocks, placement parasitics):
+
+=====================================  ==========
+endpoints                              worst slack
+=====================================  ==========
+macro inputs (address, data, enables)  +268.8 ps
+registers after the macros' read data  +526.1 ps
+stage 1 (``u_quant_recon``)            +109.3 ps
+stage 2 (``u_mode_decide``)            +106.6 ps
+color history (``u_ich``)              +85.4 ps
+=====================================  ==========
+
+The macro inputs keep 269 ps for the hold buffers that the channels must take
+later (design review R14 counts about 150 ps), and both loop stages keep over
+100 ps (R3).
+
 Not checked here: clock tree, routing, extraction, hold, and the fast corner.
