@@ -371,8 +371,21 @@ link_clk 2.5 ns     70 ps setup,  output stage and link FIFO read side
                     8 ps hold
 ======== ========== ============= =========================================
 
-In scan shift both clocks run at 10 ns. The clocks are asynchronous, and the
-link FIFO is the only crossing.
+In scan shift both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are
+high, and the tester's budget is 2,000 ps outside the block on ``scan_in`` and
+on ``scan_out``; the functional ports keep their functional budgets. The
+clocks are asynchronous, and the link FIFO is the only crossing.
+
+==============================  ===========  ===========================
+ports                           clock        budget outside the block
+==============================  ===========  ===========================
+in_data, in_cfg, in_valid,      clk          560 ps
+in_ready, in_error
+out_*, out_ready                link_clk     1,000 ps
+scan_in, scan_out (shift)       clk          2,000 ps
+==============================  ===========  ===========================
+
+Budgets count from the mean arrival of the clock at the block's registers.
 
 Each reset is asserted asynchronously and released through its own two-stage
 reset synchronizer, which ``test_mode`` bypasses. Logic behind a synchronizer
