@@ -17,3 +17,27 @@ Placement figures are before / after the placement stage's setup repair.
 
 - r01_first_synthesis.rst: cell count by unit, and the engine count.
 - r02_first_placement.rst: the first placements, the loop fixes between them.
+
+Sign-off command, partial runs
+------------------------------
+
+At commit 5892e41, through ``.ci/run`` on a clean clone with an empty home
+folder (18 min 17 s in all), the function checks::
+
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  bench        15 of 15 items passed, 48 s
+    PASS  mutants      2 of 2 items passed, 377 s
+    figures: bench_pixels_per_kcycle=3000 bench_cycles=15848
+
+and the early run on the placed DEF::
+
+    PASS  placement    2 of 2 items passed, 32 s
+    PASS  exceptions   3 of 3 items passed, 379 s
+    PASS  constrained  19 of 19 items passed, 380 s
+    PASS  sdc          21 of 21 items passed, 380 s
+
+The clone had no locked folder beside it, so ``lock`` was not applicable
+there; in the working checkout it passed (2 of 2 items). The mutant check
+caught 26 of 30 and 20 of 20 at that commit, and 27 of 30 and 20 of 20 at
+a82ff99. The placed netlist was proved equivalent to the RTL with ``scan_en``
+held low (exit 0).
