@@ -58,7 +58,7 @@ module link_fifo (
   sync_2ff #(.WIDTH(5)) u_wr_ptr_sync (.clk(link_clk), .rst_n(1'b1), .d(wr_gray), .q(wr_gray_seen));
 
   // write side
-  wire wr_hold = wr_req | rd_req_seen;
+  wire wr_hold = wr_req | rd_req_seen | rd_ack_seen;
   wire rd_stopped = (rd_state_seen == STOP) | (rd_state_seen == CLR);
   wire rd_cleared = (rd_state_seen == CLR) | (rd_state_seen == WAIT);
   wire rd_running = (rd_state_seen == RUN) | (rd_state_seen == WAIT);
@@ -80,9 +80,8 @@ module link_fifo (
     end
   end
 
-  // The request and the phase outlive the core reset on purpose: the request stays up
-  // until the link side has acknowledged it, so that a short reset is never missed, and
-  // a new request waits for the old acknowledge to fall.
+  // the request and the phase have no reset: the request stays up until the link side
+  // acknowledges it, and both sides hold in STOP until that acknowledge has fallen again
   always @(posedge clk) begin
     if ((!rst_n | wr_pend) & ~rd_ack_seen)
       wr_req <= 1'b1;
@@ -128,7 +127,7 @@ module link_fifo (
   end
 
   // read side
-  wire rd_hold = rd_req | wr_req_seen;
+  wire rd_hold = rd_req | wr_req_seen | wr_ack_seen;
   wire wr_stopped = (wr_state_seen == STOP) | (wr_state_seen == CLR);
   wire wr_cleared = (wr_state_seen == CLR) | (wr_state_seen == WAIT);
   wire wr_running = (wr_state_seen == RUN) | (wr_state_seen == WAIT);

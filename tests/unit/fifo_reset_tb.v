@@ -8,11 +8,27 @@ module fifo_reset_tb;
   reg link_rst_n = 1'b1;
   reg test_mode = 1'b0;
 
+  // xorshift, the same sequence in every simulator
+  reg [31:0] rng_state = 32'h1;
+
+  function [31:0] random32;
+    input dummy;
+    reg [31:0] x;
+    begin
+      x = rng_state;
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+      rng_state = x;
+      random32 = x;
+    end
+  endfunction
+
   integer seed;
   integer seed_arg;
-  integer clk_half;
-  integer link_half;
-  integer link_phase;
+  integer clk_half = 625;
+  integer link_half = 1000;
+  integer link_phase = 0;
 
   wire rst_core_n;
   wire rst_link_n;
@@ -69,9 +85,14 @@ module fifo_reset_tb;
   integer valid_rate;
   integer ready_rate;
 
-  always #(clk_half) clk = ~clk;
+  // clocks start once the seed has set their periods
+  initial begin
+    #10;
+    forever #(clk_half) clk = ~clk;
+  end
 
   initial begin
+    #10;
     #(link_phase);
     forever #(link_half) link_clk = ~link_clk;
   end
@@ -94,7 +115,7 @@ module fifo_reset_tb;
     end
     if (!rst_n & wr_ready)
       fail("wr_ready high in core reset");
-    wr_valid <= ($urandom(seed) % 100) < valid_rate;
+    wr_valid <= (random32(1) % 100) < valid_rate;
   end
 
   initial begin
@@ -137,7 +158,7 @@ module fifo_reset_tb;
           after_last_reset = after_last_reset + 1;
       end
     end
-    out_ready <= ($urandom(seed) % 100) < ready_rate;
+    out_ready <= (random32(1) % 100) < ready_rate;
   end
 
   always @(negedge link_rst_n) begin
@@ -182,14 +203,14 @@ module fifo_reset_tb;
   task mid_core;
     begin
       @(negedge clk);
-      #(1 + $urandom(seed) % (clk_half / 2));
+      #(1 + random32(1) % (clk_half / 2));
     end
   endtask
 
   task mid_link;
     begin
       @(negedge link_clk);
-      #(1 + $urandom(seed) % (link_half / 2));
+      #(1 + random32(1) % (link_half / 2));
     end
   endtask
 
@@ -200,7 +221,7 @@ module fifo_reset_tb;
       while (!(wr_valid & wr_ready))
         @(posedge clk);
       #(clk_half);
-      core_reset(1 + $urandom(seed) % 4);
+      core_reset(1 + random32(1) % 4);
     end
   endtask
 
@@ -210,7 +231,7 @@ module fifo_reset_tb;
       while (!(out_valid & out_ready))
         @(posedge link_clk);
       #(link_half);
-      link_reset(1 + $urandom(seed) % 4);
+      link_reset(1 + random32(1) % 4);
     end
   endtask
 
@@ -219,12 +240,12 @@ module fifo_reset_tb;
     if (!$value$plusargs("seed=%d", seed_arg))
       seed_arg = 1;
     seed = seed_arg * 7919 + 17;
-    seed = $urandom(seed);
-    clk_half = 625;
-    link_half = 500 + $urandom(seed) % 1500;
-    link_phase = $urandom(seed) % (2 * link_half);
-    valid_rate = 50 + $urandom(seed) % 51;
-    ready_rate = 30 + $urandom(seed) % 71;
+    rng_state = seed;
+    seed = random32(1);
+    link_half = 500 + random32(1) % 1500;
+    link_phase = random32(1) % (2 * link_half);
+    valid_rate = 50 + random32(1) % 51;
+    ready_rate = 30 + random32(1) % 71;
     out_ready = 1'b0;
     $display("seed %0d: clk half %0d ps, link_clk half %0d ps, phase %0d ps, valid %0d%%, ready %0d%%",
              seed_arg, clk_half, link_half, link_phase, valid_rate, ready_rate);
@@ -235,19 +256,19 @@ module fifo_reset_tb;
     link_rst_n = 1'b0;
     #(20000);
     rst_n = 1'b1;
-    #($urandom(seed) % 5000);
+    #(random32(1) % 5000);
     link_rst_n = 1'b1;
 
     for (step = 0; step < 24; step = step + 1) begin
-      #(20000 + $urandom(seed) % 200000);
-      case ($urandom(seed) % 6)
+      #(20000 + random32(1) % 200000);
+      case (random32(1) % 6)
         0: begin
           mid_core;
-          core_reset(1 + $urandom(seed) % 20);
+          core_reset(1 + random32(1) % 20);
         end
         1: begin
           mid_link;
-          link_reset(1 + $urandom(seed) % 20);
+          link_reset(1 + random32(1) % 20);
         end
         2: core_reset_on_transfer;
         3: link_reset_on_transfer;
@@ -255,12 +276,12 @@ module fifo_reset_tb;
           fork
             begin
               mid_core;
-              core_reset(1 + $urandom(seed) % 10);
+              core_reset(1 + random32(1) % 10);
             end
             begin
-              #($urandom(seed) % 8000);
+              #(random32(1) % 8000);
               mid_link;
-              link_reset(1 + $urandom(seed) % 10);
+              link_reset(1 + random32(1) % 10);
             end
           join
         end
@@ -268,9 +289,9 @@ module fifo_reset_tb;
           // two resets in quick succession on one side
           mid_core;
           core_reset(1);
-          #($urandom(seed) % 4000);
+          #(random32(1) % 4000);
           mid_core;
-          core_reset(1 + $urandom(seed) % 3);
+          core_reset(1 + random32(1) % 3);
         end
       endcase
     end

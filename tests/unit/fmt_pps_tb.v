@@ -59,6 +59,22 @@ module fmt_pps_tb;
     .cfg_slice_height(cfg_slice_height), .cfg_pic_height(cfg_pic_height), .cfg_rc_l13(cfg_rc_l13)
   );
 
+  // xorshift, the same sequence in every simulator
+  reg [31:0] rng_state = 32'h1;
+
+  function [31:0] random32;
+    input dummy;
+    reg [31:0] x;
+    begin
+      x = rng_state;
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+      rng_state = x;
+      random32 = x;
+    end
+  endfunction
+
   integer seed;
   integer errors = 0;
   integer valid_rate = 80;
@@ -130,7 +146,7 @@ module fmt_pps_tb;
     begin
       push(1'b1, w0);
       for (i = 1; i < 8; i = i + 1) begin
-        rnd = $urandom(seed);
+        rnd = random32(1);
         push(1'b1, {rnd, rnd ^ 32'h5a5a5a5a, w0[63:0] ^ i});
       end
     end
@@ -141,7 +157,7 @@ module fmt_pps_tb;
     integer i;
     begin
       for (i = 0; i < count; i = i + 1)
-        push(1'b0, {$urandom(seed), $urandom(seed), $urandom(seed), $urandom(seed)});
+        push(1'b0, {random32(1), random32(1), random32(1), random32(1)});
     end
   endtask
 
@@ -209,13 +225,13 @@ module fmt_pps_tb;
       ref_take(in_cfg, in_data);
       queue_pos = queue_pos + 1;
     end
-    if (queue_pos < queue_len && ($urandom(seed) % 100) < valid_rate) begin
+    if (queue_pos < queue_len && (random32(1) % 100) < valid_rate) begin
       in_valid <= 1'b1;
       {in_cfg, in_data} <= queue[queue_pos];
     end else begin
       in_valid <= 1'b0;
-      in_data <= {4{$urandom(seed)}};
-      in_cfg <= $urandom(seed);
+      in_data <= {4{random32(1)}};
+      in_cfg <= random32(1);
     end
   end
 
@@ -235,7 +251,7 @@ module fmt_pps_tb;
         fail("PPS forwarded before the engines were idle");
       got_pps_len = got_pps_len + 1;
     end
-    pps_ready <= ($urandom(seed) % 100) < ready_rate;
+    pps_ready <= (random32(1) % 100) < ready_rate;
   end
 
   // engine models
@@ -243,6 +259,7 @@ module fmt_pps_tb;
   integer busy_left [0:NUM_ENGINES-1];
   integer cycle = 0;
   integer target [0:NUM_ENGINES-1];
+  reg     waiting [0:NUM_ENGINES-1];
   reg [127:0] frame_w;
   reg [10:0] exp_groups;
   always @(posedge clk) begin
@@ -252,7 +269,7 @@ module fmt_pps_tb;
         fail("frame_start before all PPS words");
       w0_check;
       for (e = 0; e < NUM_ENGINES; e = e + 1) begin
-        busy_left[e] = 1000000;
+        waiting[e] = 1'b1;
         target[e] = got_grp_len[e] + frame_w[63:48] * (frame_w[79:64] / 6);
       end
     end
@@ -265,14 +282,16 @@ module fmt_pps_tb;
           fail("group routed wrongly");
         got_grp_len[e] = got_grp_len[e] + 1;
       end
-      if (busy_left[e] >= 1000000 && got_grp_len[e] == target[e])
-        busy_left[e] = 5 + $urandom(seed) % 60;
+      if (waiting[e] && got_grp_len[e] == target[e]) begin
+        waiting[e] = 1'b0;
+        busy_left[e] = 5 + random32(1) % 60;
+      end
       if (busy_left[e] > 0)
         busy_left[e] = busy_left[e] - 1;
-      engine_idle[e] <= busy_left[e] == 0;
-      space_ok[e] <= ($urandom(seed) % 100) < space_rate;
+      engine_idle[e] <= !waiting[e] && busy_left[e] == 0;
+      space_ok[e] <= (random32(1) % 100) < space_rate;
     end
-    mux_idle <= ($urandom(seed) % 100) < 90;
+    mux_idle <= (random32(1) % 100) < 90;
   end
 
   task w0_check;
@@ -327,12 +346,14 @@ module fmt_pps_tb;
     if (!$value$plusargs("seed=%d", seed_arg))
       seed_arg = 1;
     seed = seed_arg * 7919 + 3;
-    seed = $urandom(seed);
+    rng_state = seed;
+    seed = random32(1);
     for (e = 0; e < NUM_ENGINES; e = e + 1) begin
       exp_grp_len[e] = 0;
       got_grp_len[e] = 0;
       last_grp[e] = -10;
       busy_left[e] = 0;
+      waiting[e] = 1'b0;
     end
     in_valid = 1'b0;
     in_cfg = 1'b0;
@@ -414,7 +435,7 @@ module fmt_pps_tb;
     push_data(256);
     while (queue_pos < queue_len - 100)
       @(posedge clk);
-    #(1 + $urandom(seed) % 1000);
+    #(1 + random32(1) % 1000);
     rst_n = 1'b0;
     #1;
     if (in_ready !== 1'b0)
@@ -429,6 +450,7 @@ module fmt_pps_tb;
       exp_grp_len[e] = 0;
       got_grp_len[e] = 0;
       busy_left[e] = 0;
+      waiting[e] = 1'b0;
     end
     exp_pps_len = 0;
     got_pps_len = 0;
