@@ -779,7 +779,7 @@ module leech_dsc_tb;
     end
   end
 
-  // sequencing helpers
+  // sequencing tasks
   task automatic set_profile(int gaps, int longest, int ready);
     gap_percent = gaps;
     gap_longest = longest;
