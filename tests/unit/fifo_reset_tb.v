@@ -316,4 +316,11 @@ module fifo_reset_tb;
     $finish;
   end
 
+  // watchdog
+  initial begin
+    #(200000000);
+    $display("FAIL fifo_reset seed %0d: timed out", seed_arg);
+    $finish;
+  end
+
 endmodule

@@ -497,4 +497,11 @@ module fmt_pps_tb;
     $finish;
   end
 
+  // watchdog
+  initial begin
+    #(200000000);
+    $display("FAIL fmt_pps seed %0d: timed out", seed_arg);
+    $finish;
+  end
+
 endmodule
