@@ -184,7 +184,10 @@ Cases raised later
        reset, clears, and reports the clear, and transfers restart only when
        both have cleared and both resets have ended.
      - ``test=core_reset``, ``test=link_reset`` and ``test=reset_edge``,
-       with the clocks' phases drifting.
+       with the clocks' phases drifting, and the FIFO's unit bench with
+       synchronized bits that may arrive a cycle late. Open: a search of the
+       handshake's states still reaches a stale read when both resets fall
+       within a few cycles and an acknowledge arrives late.
    * - C5
      - serious
      - The early history match of group g+1 against the entries before
