@@ -49,6 +49,9 @@ Open, each listed in `signoff/pending` or in the run records:
 
 - the throughput goal, which one engine cannot reach;
 - the locked planned size of 108,000 cells, twice the specification's;
+- a reset race left in the link FIFO's handshake when both resets fall within
+  a few cycles of each other;
+- three surviving mutants that no test reaches (`tb/README.rst`);
 - clock trees, routing, extraction, the full sign-off in both modes, power and
   IR drop, the scan shift simulation and the four-state check.
 
