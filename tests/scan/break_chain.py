@@ -4,6 +4,7 @@
 import argparse
 import importlib.util
 import os
+import re
 import sys
 
 sys.dont_write_bytecode = True
@@ -41,8 +42,10 @@ def main():
     start = text.index(" %s " % victim)
     end = text.index(";", start)
     statement = text[start:end]
-    fixed = statement.replace(".SI(%s)" % old_net, ".SI(%s)" % wrong_net)
-    if fixed == statement:
+    # an escaped name ends at a space, so the new net keeps one before the parenthesis
+    new_net = wrong_net + " " if wrong_net.startswith("\\") else wrong_net
+    fixed, count = re.subn(r"\.SI\s*\(\s*[^()]*?\s*\)", lambda match: ".SI(%s)" % new_net, statement, count=1)
+    if count != 1 or old_net.strip() not in statement:
         sys.exit("scan input of %s not found" % victim)
     with open(args.broken, "w") as handle:
         handle.write(text[:start] + fixed + text[end:])
