@@ -11,12 +11,15 @@ run     commit     stage reached       WNS (ps)        TNS (ps)     hold       o
 r01     9cdb536    synthesis           -78.6 ideal     -9,683       not run    not run     no     21,271
 r02 A   dbcf4d1    detailed placement  -114.8 / 0.0    -4,621 / 0   not run    not run     no     23,331
 r02 B   c2b6196    detailed placement  -88.1 / +85.4   -468 / 0     not run    not run     no     23,551
+r02 C   cb10197    detailed placement  -72.2 / +70.2   -551 / 0     not run    not run     no     23,629
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
 
 - r01_first_synthesis.rst: cell count by unit, and the engine count.
 - r02_first_placement.rst: the first placements, the loop fixes between them.
+  Run C is the same flow in the CI run on a clean clone at cb10197, after the
+  link FIFO and output-stage reset fixes.
 
 Sign-off command, partial runs
 ------------------------------

@@ -66,6 +66,14 @@ Run B's worst clk path after repair runs inside the ICH, from
 ``u_ich.match_copy[162]`` to ``u_ich.group_least[141]``, with 85 ps to
 spare. The placed hold figures are on ideal clocks and say nothing yet.
 
+Run C, at commit cb10197
+------------------------
+
+The CI run on a clean clone after the link FIFO and output-stage reset fixes
+gave 100,262 synthesized cells, -72.2 ps and -551 ps before the placement
+repair, 0.0 after it with +70.2 ps on the worst clk path, 12.4% SLVT, and a
+core of 292.0 x 182.5 um at 52.1%.
+
 Run B's placed database, timed again by group at the slow corner (ideal
 clocks, placement parasitics):
 

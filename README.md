@@ -9,7 +9,7 @@ and a 400 MHz link clock. The specification is in `doc/spec.rst`, the ports in
 `doc/interface.rst`, and the plan's review in `doc/design_review.rst`.
 
 This build has one slice engine (`NUM_ENGINES` = 1), the engine count whose
-cell count comes nearest the specification's 54,000: about 99,000 cells and 11
+cell count comes nearest the specification's 54,000: about 100,000 cells and 11
 `fakeram_256x64` macros (ten line-buffer banks and one rate buffer). Two
 engines give 184,000 cells.
 
@@ -27,13 +27,13 @@ The design is **not signed off**. The figures below are from the runs in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed WNS +85.4 ps after the placement stage's setup repair, -88.1 ps before it (ideal clocks, estimated wires) | r02 B, c2b6196 |
-| link clock | 2.5 ns | placed slack +948.7 ps | r02 B, c2b6196 |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed WNS 0.0 ps (worst path +70.2 ps) after the placement stage's setup repair, -72.2 ps before it (ideal clocks, estimated wires) | r02 C, cb10197 |
+| link clock | 2.5 ns | placed slack +947.1 ps | r02 C, cb10197 |
 | throughput | 5,940 source pixels a kilocycle | 3,000 with one engine (open) | bench `test=workload` |
-| size | about 54,000 cells | 99,132 synthesized cells | r01, r02 B |
-| utilization | 52% at the floorplan | 52.0% over the L core (291.6 x 182.25 um) | r02 B, c2b6196 |
-| SLVT share | at most 25%, 15% at the first closure | 13.2% placed | r02 B, c2b6196 |
-| scan | 8 chains | 8 chains of 1,790 or 1,791 flops | r02 B, c2b6196 |
+| size | about 54,000 cells | 100,262 synthesized cells | r01, r02 C |
+| utilization | 52% at the floorplan | 52.1% over the L core (292.0 x 182.5 um) | r02 C, cb10197 |
+| SLVT share | at most 25%, 15% at the first closure | 12.4% placed | r02 C, cb10197 |
+| scan | 8 chains | 8 chains of 1,790 or 1,791 flops, shifted through in simulation | r02 C, cb10197 |
 | setup uncertainty, hold | 35 ps core, 70 ps link, 8 ps hold | in `constraints/` | |
 | static IR drop | 3% on VDD and VSS | not run | |
 | hold at FF, clock tree, routing, DRC, LVS | sign-off | not run | |
