@@ -15,7 +15,7 @@ engines give 184,000 cells.
 
 ![Placed layout](doc/images/placement.png)
 
-The picture is run r02 B's placed DEF at commit c2b6196, drawn by
+The picture is run r02 C's placed DEF at commit cb10197, drawn by
 `flow/image.py`: the L outline with the notch at the northeast, line-buffer
 banks along the north and south edges, the rate buffer under the notch edge,
 and the color history's region in the middle.
