@@ -62,3 +62,26 @@ export PLACE_SETUP_MARGIN = 20
 # no threshold swaps in repair: with them the placed block went from 3% to 20% SLVT, against 15% at
 # the first closure; by sizes and buffers alone it met the clock with 8%
 export PLACE_REPAIR_ARGS ?= -skip_vt_swap
+
+# clock tree
+# the stock repair after the tree would run on port budgets from the ideal clock, so the hook reads the
+# constraints again once the tree stands and repairs there
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) -sink_clustering_enable \
+  -repair_clock_nets $(CTS_TOOL_ARGS)
+
+# repairs after the tree and at global route. setup read 8 to 50 ps better after extraction than at
+# global route, where the repair aims at 0 only. hold at the worst ends fell 4 to 11 ps on the way.
+export REPAIR_SETUP_MARGIN = 15
+export REPAIR_HOLD_MARGIN = 10
+export REPAIR_SKIP_VT_SWAP = 1
+export GRT_SETUP_MARGIN = 0
+export GRT_HOLD_MARGIN = 15
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -55,8 +55,9 @@ What broke
 ----------
 
 Global routing stopped in pin access, before its first pass: 814 signal
-pins of six SRAMs had no access point. The SRAM pins are on M4, whose tracks lie at 0.012 + 0.048 k um, and they
-fall on tracks only where the macro's y is a multiple of 2.16 um (8 rows).
+pins of six SRAMs had no access point. The SRAM pins are on M4, whose tracks
+lie at 0.012 + 0.048 k um, and they fall on tracks only where the macro's y
+is a multiple of 2.16 um (8 rows).
 The floorplan places the north row and the rate buffer on a plain row
 boundary, 0.018 um above a track. The tree stage now moves these six macros
 up by 0.030 um and lays the power grid again, after which every pin has
@@ -150,12 +151,19 @@ configuration that points at the routed DEF and GDS. On pass 5 it printed::
             fail output_setup/shift/SS: -0.90676 ns (at least 0), u_link_out.word_q[104]$_DFFE_PP_/QN
               to scan_out[7]; 1 of 142 endpoints miss, by 0.9068 ns in all
 
-with the same ``scan_out[7]`` miss at the typical and fast corners. In the
-function mode its worst setup slack is +12.7 ps at the slow corner (the flow
-read +0.6 ps) and its worst hold slack +9.8 ps at the fast corner (the flow
-read +11.2 ps). Chain 7 ends on a ``link_clk`` register, while
-``scan_out[7]`` is timed against ``clk`` within the crossing bound of
-1,250 ps, so the shift-mode output budget cannot be met. This comes from the
+with the same ``scan_out[7]`` miss at the typical and fast corners, and::
+
+    PASS  clocks       16 of 16 items passed, 2069 s
+
+In the function mode the worst setup slack is +12.7 ps at the slow corner
+(the flow read +0.6 ps) and the worst hold slack +9.8 ps at the fast corner
+(the flow read +11.2 ps). The clock figures are 308 ps of mean latency at the
+slow corner, 53.7 ps of skew, 17.5 ps of port skew, and 48.4 ps of clock-pin
+slew at the typical corner, against a limit of 60 ps.
+
+Chain 7 ends on a ``link_clk`` register, while ``scan_out[7]`` is timed
+against ``clk`` within the crossing bound of 1,250 ps, so the shift-mode
+output budget cannot be met. This comes from the
 stitching or the constraints, not from the layout. Neither does the missing
 buffer on ``out_ready``, which placement already had.
 
@@ -178,10 +186,10 @@ Not checked
 -----------
 
 - The flow's own drop analysis reads 13.2 % on VDD and 12.8 % on VSS at the
-  slow corner (356 mW), against a sign-off limit of 3 %. Its sources and
+  slow corner (355 mW), against a sign-off limit of 3 %. Its sources and
   currents are not those of sign-off, and the drop was not traced to a place.
-- Clock-pin slew at the typical corner, the port registers' distance from
-  the mean arrival, and the clocks group of sign-off in general.
+- The sign-off groups other than slack, electrical and clocks, among them
+  routing, drc, ir and the shift-mode chains.
 - Equivalence of the routed netlist with the RTL, and the shift mode in the
   flow (only sign-off timed it).
 - The pass-to-pass spread of setup slack, which one seed per setting cannot

@@ -1,0 +1,7 @@
+source [file join [file dirname [info script]] stage_report.tcl]
+
+# the stock report reads the parasitics for one corner only, which leaves fast-corner hold a few ps off
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) 6_final.spef]
+}
+stage_figures 6_final
