@@ -88,6 +88,9 @@ sim_run = $(SIM_EXE) sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 sim_gates = $(SIM_EXE) sim --threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) --seed $(3) $(4)
 
 # place and route
+# the tree builder's own bounds: skew and the slew at the clock pins (60 ps at the typical corner)
+export CTS_TOOL_ARGS = -max_skew 60 -max_slew 60
+
 # the layout flow runs the stock OpenROAD flow scripts on the router, which takes OpenROAD's commands
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(1) $(2)
