@@ -9,7 +9,7 @@ JOBS ?= 4
 BENCH_DIR = build/bench
 PLACED_DEF = build/flow/results/asap7/leech_dsc/base/3_place.def
 
-.PHONY: all model bench bench-two signoff-function place image picture check-floorplan early ci signoff clean
+.PHONY: all model bench bench-two signoff-function place layout image picture check-floorplan early ci signoff clean
 
 all: ci
 
@@ -37,6 +37,10 @@ place: synth
 image: place
 	$(MAKE) -C flow image
 
+# clock tree, routing, final report and GDS
+layout: place
+	$(MAKE) -C flow finish NUM_CORES=$(JOBS)
+
 check-floorplan: place
 	$(MAKE) -C flow check
 	sh tests/floorplan/run_bad_input.sh
@@ -51,7 +55,7 @@ early: place
 # what CI runs at every landing
 ci: signoff-function xcheck xcheck-bad place equiv-placed early check-floorplan scan-shift scan-shift-bad
 
-signoff:
+signoff: layout
 	$(SIGNOFF)
 
 clean:

@@ -14,9 +14,10 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_H
 RESULTS = $(WORK_HOME)/results/asap7/leech_dsc/base
 REPORTS = $(WORK_HOME)/reports/asap7/leech_dsc/base
 
-.PHONY: floorplan place image check clean
+.PHONY: floorplan place cts route finish image check clean
 
-floorplan place:
+# finish ends with the GDS
+floorplan place cts route finish:
 	$(ORFS) $@
 
 image: $(RESULTS)/3_place.def

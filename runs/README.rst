@@ -12,14 +12,20 @@ r01     9cdb536    synthesis           -78.6 ideal     -9,683       not run    n
 r02 A   dbcf4d1    detailed placement  -114.8 / 0.0    -4,621 / 0   not run    not run     no     23,331
 r02 B   c2b6196    detailed placement  -88.1 / +85.4   -468 / 0     not run    not run     no     23,551
 r02 C   cb10197    detailed placement  -72.2 / +70.2   -551 / 0     not run    not run     no     23,629
+r03     b8b4a71    GDS                 +0.6 final      0            +11.2      0 (real)    405    24,778
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
+The r03 figures are after extraction at the final report (setup at the slow
+corner, hold at the fast one); its overflow is against the real tracks, and
+its DRC count is the router's.
 
 - r01_first_synthesis.rst: cell count by unit, and the engine count.
 - r02_first_placement.rst: the first placements, the loop fixes between them.
   Run C is the same flow in the CI run on a clean clone at cb10197, after the
   link FIFO and output-stage reset fixes.
+- r03_first_route.rst: clock tree, routing and GDS, with what broke and the
+  partial sign-off of the routed layout.
 
 Sign-off command, partial runs
 ------------------------------

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/leech_dsc.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "build/flow/results/asap7/leech_dsc/base/6_final.def"
+gds = "build/flow/results/asap7/leech_dsc/base/6_final.gds"
 
 [[mode]]
 name = "func"
