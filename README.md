@@ -36,14 +36,18 @@ The design is **not signed off**. The figures below are from the runs in
 | scan | 8 chains | 8 chains of 1,790 or 1,791 flops, shifted through in simulation | r02 C, cb10197 |
 | setup uncertainty, hold | 35 ps core, 70 ps link, 8 ps hold | in `constraints/` | |
 | static IR drop | 3% on VDD and VSS | not run | |
-| hold at FF, clock tree, routing, DRC, LVS | sign-off | not run | |
+| clock tree | skew and clock-pin slew within the sign-off bars | skew 53.7 ps, port skew 17.5 ps, clock-pin slew 48.4 ps at TT (sign-off `clocks` passes) | r03, b8b4a71 |
+| routed timing | setup at SS, hold at FF, both modes | func: setup +0.6 ps (flow, extracted) and +12.7 ps (sign-off), hold +9.8 ps; shift: `scan_out[7]` misses by 0.907 ns | r03, b8b4a71 |
+| routing | no router violation, signals on M1 to M7 | 405 violations at the notch-edge pins; no global-route overflow on the real tracks | r03, b8b4a71 |
+| DRC, LVS, antenna, power | sign-off | not run | |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL passes every run of the block testbench against the
 reference model, and the mutants run in CI; the synthesized and the placed
-netlists are checked for equivalence with the RTL; the placed design meets the
-core clock at the slow corner after the placement stage's repair.
+netlists are proved equivalent to the RTL; the placed design meets the core
+clock at the slow corner after the placement stage's repair; the four-state
+reset check and the scan shift simulation of the placed netlist pass.
 
 Open, each listed in `signoff/pending` or in the run records:
 
@@ -52,8 +56,10 @@ Open, each listed in `signoff/pending` or in the run records:
 - a reset race left in the link FIFO's handshake when both resets fall within
   a few cycles of each other;
 - three surviving mutants that no test reaches (`tb/README.rst`);
-- clock trees, routing, extraction, the full sign-off in both modes, power and
-  IR drop, the scan shift simulation and the four-state check.
+- the first route (run r03) reaches GDS with 405 router violations at the
+  notch-edge pins, `scan_out[7]` late in shift, and `out_ready` without a port
+  buffer; the flow's own IR estimate reads 13% against 3%, not yet examined;
+- the full sign-off in both modes, DRC, LVS, power and IR drop.
 
 ## Building and testing
 
