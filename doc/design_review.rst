@@ -101,7 +101,9 @@ Findings of the first review
      - Engine 0 did not fit the upper arm of the L.
      - The engine boundary is at about 0.4 H, with channels of at least
        14 um shared by facing macros.
-     - Placement run: density map and no overflow at global route.
+     - Run r03: global routing put no gcell edge over its real tracks (the
+       tightest gcell, in the color history, at 114% of the derated
+       capacity).
    * - R11
      - serious
      - A 30 ps margin is less than the kit update's cost (about 16 ps for an
@@ -125,7 +127,9 @@ Findings of the first review
      - minor
      - Hold buffers at the macros cost about 150 ps of setup at SS.
      - Counted in the budgets, with room in the pin channels.
-     - Placed timing of the macro input paths.
+     - Run r02: the macro inputs keep 269 ps of setup slack at placement,
+       before the hold buffers; run r03 met hold after the tree (+11.2 ps at
+       FF, extracted).
 
 Cases raised later
 ------------------
