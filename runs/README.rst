@@ -45,7 +45,13 @@ and the early run on the placed DEF::
     PASS  constrained  19 of 19 items passed, 380 s
     PASS  sdc          21 of 21 items passed, 380 s
 
-The clone had no locked folder beside it, so ``lock`` was not applicable
+At commit c8f42dd the same CI run on a clean clone took 20 min 35 s and
+passed: design, bench, mutants (three survivors, the ones listed in the
+testbench notes), the four-state check and its bad input, placement, the
+placed equivalence, the early run, the floorplan check, and the scan shift
+simulation with its bad input.
+
+The clones had no locked folder beside them, so ``lock`` was not applicable
 there; in the working checkout it passed (2 of 2 items). The mutant check
 caught 26 of 30 and 20 of 20 at that commit, and 27 of 30 and 20 of 20 at
 a82ff99. The placed netlist was proved equivalent to the RTL with ``scan_en``
