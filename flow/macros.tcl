@@ -48,6 +48,28 @@ if { [llength $rates] == 2 } {
 }
 place_ram [lindex $rates end] [expr { $x1 - $ram_width }] $rate_y R0
 
+# the pins lie on M4 tracks only where a macro's y puts them there (a multiple of 2.16 um from the
+# track origin): the router finds no access to pins between tracks, so each macro moves up to its next
+# track, less than 0.048 um, or down where the core's top edge is too near
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+set core_top [[$block getCoreArea] yMax]
+foreach inst [concat $banks $rates] {
+  set pin_box [[$inst findITerm clk] getBBox]
+  set offset [expr { (([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin) % $track_step }]
+  if { $offset == 0 } {
+    continue
+  }
+  set shift [expr { $track_step - $offset }]
+  if { [[$inst getBBox] yMax] + $shift > $core_top } {
+    set shift [expr { -$offset }]
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr { $y + $shift }]
+  $inst setPlacementStatus FIRM
+}
+
 set placed [concat $banks $rates]
 set all_rams [find_macros_by fakeram_256x64 {.}]
 if { [llength $placed] != [llength $all_rams] || [llength $banks] % 5 != 0 || [llength $rates] < 1 } {

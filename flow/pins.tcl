@@ -13,8 +13,10 @@ proc place_row { ports layer edge start step fixed } {
     } elseif { $edge == "south" } {
       place_pin -pin_name $port -layer $layer -location [list $position $fixed] -force_to_die_boundary
     } else {
-      # the notch edge is inside the die box, where the boundary option would move the pin to the top
-      place_pin -pin_name $port -layer $layer -location [list $position [expr { $fixed - 0.1 }]] -pin_size {0.024 0.2}
+      # the notch edge is inside the die box, where the boundary option would move the pin to the top.
+      # A pin that ends on the edge, which the router takes for an obstruction, finds no access, so the
+      # pin stands 0.1 um inside it
+      place_pin -pin_name $port -layer $layer -location [list $position [expr { $fixed - 0.2 }]] -pin_size {0.024 0.2}
     }
     set position [expr { $position + $step }]
   }
@@ -40,6 +42,12 @@ set ram [[ord::get_db] findMaster fakeram_256x64]
 set ram_width [ord::dbu_to_microns [$ram getWidth]]
 set notch_span [expr { $x1 - $xn - 2 * $ram_width - $::env(MACRO_CHANNEL_UM) }]
 set notch_start [expr { $xn + ($notch_span - $pitch * [llength $notch]) / 2.0 }]
+
+# on the M5 tracks, which the pin pitch then keeps
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] track_origin track_count track_step
+set track_origin [ord::dbu_to_microns $track_origin]
+set track_step [ord::dbu_to_microns $track_step]
+set notch_start [expr { $track_origin + ceil(($notch_start - $track_origin) / $track_step) * $track_step }]
 place_row $notch M5 notch $notch_start $pitch [expr { $yn + $margin }]
 
 # clocks, resets and test on the south edge, east of the bank row
