@@ -13,6 +13,7 @@ r02 A   dbcf4d1    detailed placement  -114.8 / 0.0    -4,621 / 0   not run    n
 r02 B   c2b6196    detailed placement  -88.1 / +85.4   -468 / 0     not run    not run     no     23,551
 r02 C   cb10197    detailed placement  -72.2 / +70.2   -551 / 0     not run    not run     no     23,629
 r03     b8b4a71    GDS                 +0.6 final      0            +11.2      0 (real)    405    24,778
+r04     4f1efd3    GDS                 +24.6 final     0            +4.1       not read    0      24,791
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
@@ -25,7 +26,10 @@ its DRC count is the router's.
   Run C is the same flow in the CI run on a clean clone at cb10197, after the
   link FIFO and output-stage reset fixes.
 - r03_first_route.rst: clock tree, routing and GDS, with what broke and the
-  partial sign-off of the routed layout.
+  partial sign-off of the routed layout. Its netlist was synthesized from the
+  RTL of c2b6196, before the output-stage and FIFO reset fixes.
+- r04_clean_route.rst: the route after the pins and macros were put on their
+  tracks, on the landing's RTL: no router violation.
 
 Sign-off command, partial runs
 ------------------------------

@@ -27,7 +27,7 @@ The design is **not signed off**. The figures below are from the runs in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed WNS 0.0 ps (worst path +70.2 ps) after the placement stage's setup repair, -72.2 ps before it (ideal clocks, estimated wires) | r02 C, cb10197 |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed WNS 0.0 ps (worst path +70.2 ps) after the placement stage's setup repair, -72.2 ps before it (ideal clocks, estimated wires); -188.0 ps before the repair once the pins and macros went on their tracks (r04) | r02 C, cb10197 |
 | link clock | 2.5 ns | placed slack +947.1 ps | r02 C, cb10197 |
 | throughput | 5,940 source pixels a kilocycle | 3,000 with one engine (open) | bench `test=workload` |
 | size | about 54,000 cells | 100,262 synthesized cells | r01, r02 C |
@@ -37,8 +37,8 @@ The design is **not signed off**. The figures below are from the runs in
 | setup uncertainty, hold | 35 ps core, 70 ps link, 8 ps hold | in `constraints/` | |
 | static IR drop | 3% on VDD and VSS | not run | |
 | clock tree | skew and clock-pin slew within the sign-off bars | skew 53.7 ps, port skew 17.5 ps, clock-pin slew 48.4 ps at TT (sign-off `clocks` passes) | r03, b8b4a71 |
-| routed timing | setup at SS, hold at FF, both modes | func: setup +0.6 ps (flow, extracted) and +12.7 ps (sign-off), hold +9.8 ps; shift: `scan_out[7]` misses by 0.907 ns | r03, b8b4a71 |
-| routing | no router violation, signals on M1 to M7 | 405 violations at the notch-edge pins; no global-route overflow on the real tracks | r03, b8b4a71 |
+| routed timing | setup at SS, hold at FF, both modes | func, flow's extracted figures: setup +24.6 ps, hold +4.1 ps (r04, 4f1efd3); sign-off on r03's layout: setup +12.7 ps, hold +9.8 ps, and in shift `scan_out[7]` misses by 0.907 ns | r03 b8b4a71, r04 4f1efd3 |
+| routing | no router violation, signals on M1 to M7 | 0 router violations (r04); r03 had 405 at the notch-edge pins and no global-route overflow on the real tracks | r03 b8b4a71, r04 4f1efd3 |
 | DRC, LVS, antenna, power | sign-off | not run | |
 
 ## What is closed and what is open
@@ -56,9 +56,10 @@ Open, each listed in `signoff/pending` or in the run records:
 - a reset race left in the link FIFO's handshake when both resets fall within
   a few cycles of each other;
 - three surviving mutants that no test reaches (`tb/README.rst`);
-- the first route (run r03) reaches GDS with 405 router violations at the
-  notch-edge pins, `scan_out[7]` late in shift, and `out_ready` without a port
-  buffer; the flow's own IR estimate reads 13% against 3%, not yet examined;
+- the route reaches GDS with no router violation (run r04), but sign-off on
+  the first route (r03) found `scan_out[7]` late in shift and `out_ready`
+  without a port buffer, and the flow's own IR estimate reads 13.6% against
+  3%, not yet examined;
 - the full sign-off in both modes, DRC, LVS, power and IR drop.
 
 ## Building and testing
