@@ -16,7 +16,7 @@ violation (final setup +36.8 ps, hold +8.2 ps).
 stage                          setup WNS at SS    hold at FF     cells       SLVT
 =============================  =================  =============  ==========  =======
 placement, before its repair   -188.0 ps          (ideal clock)  111,196 *   
-placement, after its repair    0.0 (worst +70)                               
+placement, after its repair    0.0 (worst +50.4)                   13.8%
 tree, before repair            +4.7 ps            -17.9 ps       111,052     13.7%
 tree                           +44.2 ps           +9.5 ps        115,692     10.3%
 global route                   -6.0 ps (1 end)    +15.0 ps       125,142     10.2%

@@ -27,13 +27,13 @@ The design is **not signed off**. The figures below are from the runs in
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed WNS 0.0 ps (worst path +70.2 ps) after the placement stage's setup repair, -72.2 ps before it (ideal clocks, estimated wires); -188.0 ps before the repair once the pins and macros went on their tracks (r04) | r02 C, cb10197 |
-| link clock | 2.5 ns | placed slack +947.1 ps | r02 C, cb10197 |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed WNS 0.0 ps (worst path +50.4 ps) after the placement stage's setup repair, -188.0 ps before it (ideal clocks, estimated wires); routed and extracted +24.6 ps | r04, 4f1efd3 |
+| link clock | 2.5 ns | placed slack +987.1 ps | r04, 4f1efd3 |
 | throughput | 5,940 source pixels a kilocycle | 3,000 with one engine (open) | bench `test=workload` |
 | size | about 54,000 cells | 100,262 synthesized cells | r01, r02 C |
-| utilization | 52% at the floorplan | 52.1% over the L core (292.0 x 182.5 um) | r02 C, cb10197 |
-| SLVT share | at most 25%, 15% at the first closure | 12.4% placed | r02 C, cb10197 |
-| scan | 8 chains | 8 chains of 1,790 or 1,791 flops, shifted through in simulation | r02 C, cb10197 |
+| utilization | 52% at the floorplan | 52.1% over the L core (292.0 x 182.5 um) | r04, 4f1efd3 |
+| SLVT share | at most 25%, 15% at the first closure | 13.8% placed, 10.2% routed | r04, 4f1efd3 |
+| scan | 8 chains | 8 chains of 1,790 or 1,791 flops, shifted through in simulation | r04, 4f1efd3 |
 | setup uncertainty, hold | 35 ps core, 70 ps link, 8 ps hold | in `constraints/` | |
 | static IR drop | 3% on VDD and VSS | not run | |
 | clock tree | skew and clock-pin slew within the sign-off bars | skew 53.7 ps, port skew 17.5 ps, clock-pin slew 48.4 ps at TT (sign-off `clocks` passes) | r03, b8b4a71 |
