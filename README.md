@@ -15,7 +15,7 @@ engines give 184,000 cells.
 
 ![Placed layout](doc/images/placement.png)
 
-The picture is run r02 C's placed DEF at commit cb10197, drawn by
+The picture is run r04's placed DEF at commit 4f1efd3, drawn by
 `flow/image.py`: the L outline with the notch at the northeast, line-buffer
 banks along the north and south edges, the rate buffer under the notch edge,
 and the color history's region in the middle.
@@ -35,7 +35,7 @@ The design is **not signed off**. The figures below are from the runs in
 | SLVT share | at most 25%, 15% at the first closure | 13.8% placed, 10.2% routed | r04, 4f1efd3 |
 | scan | 8 chains | 8 chains of 1,790 or 1,791 flops, shifted through in simulation | r04, 4f1efd3 |
 | setup uncertainty, hold | 35 ps core, 70 ps link, 8 ps hold | in `constraints/` | |
-| static IR drop | 3% on VDD and VSS | not run | |
+| static IR drop | 3% on VDD and VSS | sign-off not run; the flow's own estimate reads 13.6% on VDD | r04, 4f1efd3 |
 | clock tree | skew and clock-pin slew within the sign-off bars | skew 53.7 ps, port skew 17.5 ps, clock-pin slew 48.4 ps at TT (sign-off `clocks` passes) | r03, b8b4a71 |
 | routed timing | setup at SS, hold at FF, both modes | func, flow's extracted figures: setup +24.6 ps, hold +4.1 ps (r04, 4f1efd3); sign-off on r03's layout: setup +12.7 ps, hold +9.8 ps, and in shift `scan_out[7]` misses by 0.907 ns | r03 b8b4a71, r04 4f1efd3 |
 | routing | no router violation, signals on M1 to M7 | 0 router violations (r04); r03 had 405 at the notch-edge pins and no global-route overflow on the real tracks | r03 b8b4a71, r04 4f1efd3 |
