@@ -49,8 +49,8 @@ and the early run on the placed DEF::
     PASS  constrained  19 of 19 items passed, 380 s
     PASS  sdc          21 of 21 items passed, 380 s
 
-At commit c8f42dd the same CI run on a clean clone took 20 min 35 s and
-passed: design, bench, mutants (three survivors, the ones listed in the
+At commits c8f42dd and 4f1efd3 the same CI run on a clean clone took
+20 min 35 s and 19 min 34 s, and passed: design, bench, mutants (three survivors, the ones listed in the
 testbench notes), the four-state check and its bad input, placement, the
 placed equivalence, the early run, the floorplan check, and the scan shift
 simulation with its bad input.
