@@ -145,9 +145,12 @@ previous frame and before any coded word of their own frame.
 Throughput
 ~~~~~~~~~~
 
-With two engines the block takes one group a ``clk`` cycle from an
-always-valid source, 6 source pixels a cycle. The coded data average at most
-48 Gbit/s at 10 bits a pixel, against 51.2 Gbit/s that the output can carry.
+The block as built has one engine and takes one group every two ``clk``
+cycles from an always-valid source, 3 source pixels a cycle (2.4 Gpixel/s at
+800 MHz, enough for 8K at 60 frames a second). A build with two engines takes
+one group a cycle, 6 source pixels a cycle. At 10 bits a pixel the coded data
+average at most 24 Gbit/s with one engine and 48 Gbit/s with two, against
+51.2 Gbit/s that the output can carry.
 Bursts above the output rate are held in the rate buffers, and a sink that
 stalls long enough makes ``in_ready`` fall without loss.
 

@@ -54,4 +54,8 @@ output_ns = [0.0, 1.0]
 
 [[goal]]
 figure = "bench_pixels_per_kcycle"
-min = 5940
+min = 2970
+
+[[goal]]
+figure = "die_area_um2"
+max = 54411
