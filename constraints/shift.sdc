@@ -50,11 +50,15 @@ set_output_delay {*}$link_edge -max 1000 [get_ports {out_data[*] out_cfg out_sli
 set_output_delay {*}$link_edge -min 0 [get_ports {out_data[*] out_cfg out_slice out_last out_valid}]
 
 # link fifo crossing
-# the functional paths between the clocks are still timed while scan_en is high, so they keep the bound of
-# the functional mode and no hold check
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks link_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
+# both shift clocks come from the tester on one edge, so the chain's steps between them, through the
+# lockup latches into the scan inputs, are timed as between one clock's registers, hold included. the
+# functional crossing ends at data pins, which scan_en deselects, so those paths keep the functional
+# bound and no hold check.
+set core_data [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == D"]
+set link_data [get_pins -of_objects [all_registers -clock link_clk] -filter "lib_pin_name == D"]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $link_data
+set_false_path -hold -from [get_clocks clk] -to $link_data
 
 # the read pointer and the handshake return under the same bound
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks link_clk] -to $core_data
+set_false_path -hold -from [get_clocks link_clk] -to $core_data
