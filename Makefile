@@ -3,6 +3,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tests/checks.mk
+include eco/kit.mk
 
 SIGNOFF = signoff run signoff/leech_dsc.toml
 JOBS ?= 4
@@ -63,7 +64,8 @@ early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
 # what CI runs at every landing
-ci: signoff-function xcheck xcheck-bad place equiv-placed early check-floorplan scan-shift scan-shift-bad
+ci: signoff-function xcheck xcheck-bad kit-update kit-check kit-check-bad place equiv-placed early check-floorplan \
+  scan-shift scan-shift-bad
 
 # the whole sign-off of the routed block, then the project's own checks of it; a failure of either fails
 signoff: layout
