@@ -60,6 +60,11 @@ FINAL_DEF ?= build/flow/results/asap7/leech_dsc/base/6_final.def
 picture-routed: layout
 	python3 flow/image.py $(FINAL_DEF) doc/images/routed.png 800
 
+# the README's floorplan picture: macros named, cells coloured by unit, pins, no power mesh or wires
+.PHONY: picture-floorplan
+picture-floorplan: layout
+	python3 flow/floorplan_image.py $(FINAL_DEF) doc/images/floorplan.png 1600
+
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
