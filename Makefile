@@ -4,6 +4,7 @@ export FLOW_HOME
 include tools/tools.mk
 include tests/checks.mk
 include eco/kit.mk
+include eco/eco.mk
 
 SIGNOFF = signoff run signoff/leech_dsc.toml
 JOBS ?= 4

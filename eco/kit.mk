@@ -22,7 +22,10 @@ endef
 
 .PHONY: kit-update kit-check kit-check-bad eco-checks eco-checks-bad
 
-kit-update:
+kit-update: $(KIT_OUT)/dont_use.txt
+
+$(KIT_OUT)/dont_use.txt $(KIT_OUT)/dont_use.mk $(KIT_OUT)/layer_rc.tcl $(KIT_OUT)/rcx_patterns.rules &: \
+  $(KIT_PROJECT_DIR)/eco/kit_update.toml $(KIT_PROJECT_DIR)/scripts/kit_update.py
 	$(KIT_UPDATE) --out $(KIT_OUT)
 
 kit-check:
