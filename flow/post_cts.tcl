@@ -106,6 +106,7 @@ foreach entry $::macro_clock_pins {
     $inst_name [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   incr index
 }
+source [file join [file dirname [info script]] scan_reorder.tcl]
 hold_port_buffers $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_SKIP)
 global_connect
 detailed_placement

@@ -65,3 +65,14 @@ final-checks:
 final-checks-bad:
 	$(final_checks_env) sh tests/final/run_bad_input.sh $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_CHECKS_DIR)/bad \
 	  '$(call pnr_script,2,tests/final/ungate.tcl)' '$(call pnr_script,4,flow/final_checks.tcl)'
+
+# hold buffers of the routed block by class: endpoint kind, path and clock pair
+HOLD_REPORT_DIR = $(CHECKS_DIR)/hold
+
+.PHONY: hold-report
+hold-report:
+	mkdir -p $(HOLD_REPORT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_REPORT_DIR=$(HOLD_REPORT_DIR) HOLD_RESULTS_DIR=$(dir $(FINAL_ODB)) \
+	  $(call pnr_script,4,flow/hold_report.tcl) > $(HOLD_REPORT_DIR)/hold_report.log 2>&1 \
+	  || (tail -20 $(HOLD_REPORT_DIR)/hold_report.log; exit 1)
+	cat $(HOLD_REPORT_DIR)/hold_report.rpt
