@@ -73,10 +73,21 @@ early: place
 ci: signoff-function xcheck xcheck-bad kit-update kit-check kit-check-bad place equiv-placed early check-floorplan \
   scan-shift scan-shift-bad
 
-# the whole sign-off of the routed block, then the project's own checks of it; a failure of either fails
+# the whole sign-off of the routed block and the project's own checks of it, then the kit-update ECO built on
+# that block, its sign-off and its checks; a failure of any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_ECO = signoff run signoff/leech_dsc_eco.toml
+ECO_CHECKS_DIR = build/checks_eco
+ECO_FINAL = build/eco/results/6_final
+
 signoff: layout
-	$(SIGNOFF); status=$$?; \
-	  $(MAKE) scan-shift-final final-checks xcheck || status=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) scan-shift-final final-checks xcheck hold-report || status=1; \
+	  $(MAKE) kit-update kit-check eco || exit 1; \
+	  $(SIGNOFF_ECO) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) eco-checks eco-checks-bad || status=1; \
+	  $(MAKE) scan-shift-final final-checks CHECKS_DIR=$(ECO_CHECKS_DIR) FINAL_DEF=$(ECO_FINAL).def \
+	    FINAL_ODB=$(ECO_FINAL).odb || status=1; \
 	  exit $$status
 
 clean:

@@ -2,10 +2,13 @@ include = "signoff/leech_dsc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/results/asap7/leech_dsc/base"
+
 [files]
 synth = "build/synth/leech_dsc.v"
-def = "build/flow/results/asap7/leech_dsc/base/6_final.def"
-gds = "build/flow/results/asap7/leech_dsc/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

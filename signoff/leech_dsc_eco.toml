@@ -1,0 +1,119 @@
+include = "signoff/leech_dsc_eco.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/leech_dsc.v"
+def = "build/eco/results/6_final.def"
+gds = "build/eco/results/6_final.gds"
+
+# the kit update's wire capacitance, in rules written from the installed kit by make kit-update
+[[corner]]
+name = "SS"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+# the ECO starts from the signed-off layout and keeps its netlist's function, its pins and outline, and
+# the power-only layers
+[frozen]
+start = "build/flow/results/asap7/leech_dsc/base/6_final.def"
+keep = ["logic", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "the kit update changes cells and wire loads only: banned cells are swapped for the next drive or threshold, and timing is repaired by sizes and buffers"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock, transparent on the low phase of the clock before them"
+
+# clock-domain crossings, func mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage"]
+reason = "core reset synchronizer, asserted asynchronously and released after two core clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_rst_link.stage"]
+reason = "link reset synchronizer, asserted asynchronously and released after two link clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_link.stage[1]"]
+reason = "the core side sees the link reset through a synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.rd_ack", "u_link_fifo.rd_gray", "u_link_fifo.rd_req", "u_link_fifo.rd_state", "u_link_fifo.wr_ack", "u_link_fifo.wr_gray", "u_link_fifo.wr_req", "u_link_fifo.wr_state"]
+reason = "link FIFO Gray pointers and the pointer-clear handshake, each bit through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.mem"]
+to = ["u_link_out.word_q", "u_link_out.tag_q"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "link_rst_n"]
+reason = "asynchronous assertion: a reset synchronizer's output falls at once and the registers behind it take it as a synchronous reset; a register that samples the fall late is cleared at the next edge, because the output stays low until two edges after the reset ends"
+
+# shift mode: the functional ports keep their functional budgets, the scan ports get the tester's
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
