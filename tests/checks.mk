@@ -76,3 +76,25 @@ hold-report:
 	  $(call pnr_script,4,flow/hold_report.tcl) > $(HOLD_REPORT_DIR)/hold_report.log 2>&1 \
 	  || (tail -20 $(HOLD_REPORT_DIR)/hold_report.log; exit 1)
 	cat $(HOLD_REPORT_DIR)/hold_report.rpt
+
+# chain steps between the clocks in the shift mode, through the lockup latches
+SHIFT_CROSSING_DIR = $(CHECKS_DIR)/shift_crossing
+shift_crossing = PLATFORM_DIR=$(PLATFORM_DIR) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) SHIFT_SDC=$(2) \
+  SHIFT_CROSSING_DIR=$(1) $(call pnr_script,4,flow/shift_crossing.tcl) > $(1).log 2>&1
+
+.PHONY: shift-crossing shift-crossing-bad
+shift-crossing:
+	mkdir -p $(SHIFT_CROSSING_DIR)
+	$(call shift_crossing,$(SHIFT_CROSSING_DIR),constraints/shift.sdc); status=$$?; \
+	  cat $(SHIFT_CROSSING_DIR)/shift_crossing.rpt 2>/dev/null || tail -20 $(SHIFT_CROSSING_DIR).log; exit $$status
+
+# the same with the hold check cut between the whole clocks, as before the chain steps were timed
+shift-crossing-bad:
+	mkdir -p $(SHIFT_CROSSING_DIR)/bad
+	sed -e 's/-to \$$link_data/-to [get_clocks link_clk]/' -e 's/-to \$$core_data/-to [get_clocks clk]/' \
+	  constraints/shift.sdc > $(SHIFT_CROSSING_DIR)/bad/shift_clockwide.sdc
+	if $(call shift_crossing,$(SHIFT_CROSSING_DIR)/bad,$(SHIFT_CROSSING_DIR)/bad/shift_clockwide.sdc); then \
+	  echo "FAIL: the shift crossing check passed with the hold check cut between the clocks"; exit 1; \
+	else \
+	  grep -h "error\|FAIL" $(SHIFT_CROSSING_DIR)/bad/shift_crossing.rpt; echo "PASS: the check fails on the bad constraints"; \
+	fi
