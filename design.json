@@ -71,7 +71,8 @@
       "+test=pps",
       "+test=width",
       "+test=store",
-      "+test=ich"
+      "+test=ich",
+      "+test=reset_pairs"
     ]
   },
   "spec": "doc/spec.rst",

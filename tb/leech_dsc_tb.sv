@@ -9,6 +9,8 @@ module leech_dsc_tb;
   localparam longint ERROR_LATENCY = 16;
   localparam longint STALE_LINK_CYCLES = 12;
   localparam longint STALL_LIMIT = 30000;
+  localparam int CORE_RESTART_EDGES = 4;
+  localparam int RESTART_LINK_CYCLES = 19;
   localparam longint MIN_PIXELS_PER_KCYCLE_PER_ENGINE = 2970;
 
   typedef struct packed {
@@ -173,6 +175,16 @@ module leech_dsc_tb;
   int error_case = NO_CASE;
   int error_index = 0;
   string last_taken = "none";
+
+  // restart after a reset
+  bit core_restart_watch = 1'b0;
+  int core_restart_edges = 0;
+  bit output_restart_watch = 1'b0;
+  int output_restart_edges = 0;
+  realtime output_restart_from = 0.0;
+  int restart_kind = 0;
+  int restart_limit = RESTART_LINK_CYCLES;
+  int restart_longest [6] = '{0, 0, 0, 0, 0, 0};
 
   // random numbers
   function automatic logic [31:0] random_bits();
@@ -541,11 +553,18 @@ module leech_dsc_tb;
       if (judging && rst_n && $isunknown({in_ready, in_error}))
         fail("in_ready or in_error is unknown after reset");
       check_error_level();
+      if (core_restart_watch)
+        core_restart_edges++;
       if (in_valid && in_ready === 1'b1) begin
         if (rst_n !== 1'b1)
           fail($sformatf("a word was taken while rst_n was low, after %0d input words", taken_count));
-        else
+        else begin
+          if (core_restart_watch && core_restart_edges < CORE_RESTART_EDGES)
+            fail($sformatf("the first word after the core reset was taken at clk edge %0d after rst_n rose, before edge %0d",
+                           core_restart_edges, CORE_RESTART_EDGES));
+          core_restart_watch = 1'b0;
           take_word();
+        end
         ready_low_run = 0;
       end else if (in_valid && !in_cfg && rst_n) begin
         ready_low_run++;
@@ -553,6 +572,12 @@ module leech_dsc_tb;
           ready_low_longest = ready_low_run;
       end else begin
         ready_low_run = 0;
+      end
+      if (core_restart_watch && core_restart_edges >= CORE_RESTART_EDGES) begin
+        if (in_valid && rst_n)
+          fail($sformatf("in_ready was still low at clk edge %0d after rst_n rose, with a PPS word offered",
+                         core_restart_edges));
+        core_restart_watch = 1'b0;
       end
 
       #0.05;
@@ -668,6 +693,8 @@ module leech_dsc_tb;
         stale_words++;
       end else if (got[129] === 1'b1) begin
         flush_old_frames();
+        if (output_restart_watch)
+          note_output_restart();
       end else begin
         fail($sformatf("a coded word came out %0d link cycles after the reset, before the next PPS: %s",
                        link_cycle - flush_start, word_text(got)));
@@ -719,8 +746,12 @@ module leech_dsc_tb;
           fail("out_valid is high while link_rst_n is low");
         else if ($isunknown(out_valid))
           fail("out_valid is unknown after reset");
-        else if (out_valid && out_ready)
-          check_output({out_slice, out_cfg, out_last, out_data});
+        else begin
+          if (output_restart_watch && link_rst_n && rst_n)
+            count_output_restart();
+          if (out_valid && out_ready)
+            check_output({out_slice, out_cfg, out_last, out_data});
+        end
       end
 
       #0.05;
@@ -822,6 +853,42 @@ module leech_dsc_tb;
   task automatic core_reset_end();
     rst_n = 1'b1;
     error_state = ERROR_LOW;
+    core_restart_watch = 1'b1;
+    core_restart_edges = 0;
+  endtask
+
+  // link edges from the end of the last reset to the first word of the next frame
+  task automatic watch_output_restart(int kind);
+    output_restart_watch = 1'b1;
+    output_restart_edges = 0;
+    output_restart_from = $realtime;
+    restart_kind = kind;
+  endtask
+
+  function automatic string restart_name(int kind);
+    case (kind)
+      0: return "core reset";
+      1: return "link reset";
+      2: return "two resets, rst_n falling first and rising first";
+      3: return "two resets, rst_n falling first and rising last";
+      4: return "two resets, link_rst_n falling first and rising first";
+      default: return "two resets, link_rst_n falling first and rising last";
+    endcase
+  endfunction
+
+  task automatic count_output_restart();
+    output_restart_edges++;
+    if (output_restart_edges > restart_limit)
+      fail($sformatf("no word of the next frame came out within %0d link cycles of the end of the %s",
+                     restart_limit, restart_name(restart_kind)));
+  endtask
+
+  task automatic note_output_restart();
+    output_restart_watch = 1'b0;
+    if (output_restart_edges > restart_longest[restart_kind])
+      restart_longest[restart_kind] = output_restart_edges;
+    $display("first output word at link edge %0d (%0.3f ns) after the end of the %s", output_restart_edges,
+             $realtime - output_restart_from, restart_name(restart_kind));
   endtask
 
   task automatic link_reset_begin();
@@ -1059,6 +1126,106 @@ module leech_dsc_tb;
     wait_done();
   endtask
 
+  // the next reset falls 1 to 4 cycles of its own clock after the first
+  task automatic reset_gap(bit core_next);
+    if (core_next)
+      wait_random_ps(int'(period_ns * 1000.0), int'(period_ns * 4000.0));
+    else
+      wait_random_ps(2507, 4 * 2507);
+  endtask
+
+  // a release away from the edges of its own clock, so that the edge count is exact
+  task automatic release_core(int edges);
+    repeat (edges) @(posedge clk);
+    wait_random_ps(100, int'(period_ns * 1000.0) - 100);
+    core_reset_end();
+  endtask
+
+  task automatic release_link(int edges);
+    repeat (edges) @(posedge link_clk);
+    wait_random_ps(100, 2400);
+    link_rst_n = 1'b1;
+  endtask
+
+  // one reset with words in the link FIFO and on the output, and the next case offered from the first
+  // cycle in which it can be taken
+  task automatic reset_pair(int id, int kind, string next_case);
+    bit core_used;
+    bit link_used;
+    bit core_falls_first;
+    bit core_rises_first;
+
+    core_used = kind != 1;
+    link_used = kind != 0;
+    core_falls_first = kind <= 3;
+    core_rises_first = kind == 2 || kind == 5;
+
+    // a link reset alone comes after the frame's input, so that the next PPS waits for its end
+    if (kind == 1) begin
+      while (!failed && source_queue.size() > 48)
+        @(posedge clk);
+    end else begin
+      wait_checked(id, 8 + (case_total[id] - 8) / 4);
+    end
+    sink_hold = 1'b1;
+    if (kind == 1)
+      wait_source_empty();
+    repeat (60) @(posedge link_clk);
+    sink_hold = 1'b0;
+    repeat (random_between(0, 2)) @(posedge link_clk);
+    wait_random_ps(100, 2400);
+    if (failed)
+      return;
+    if (case_left[id] == 0 || out_valid !== 1'b1) begin
+      fail($sformatf("no output word of %s was waiting when the %s began", case_name[id], restart_name(kind)));
+      return;
+    end
+    $display("%s with %0d words of %s outstanding", restart_name(kind), case_left[id], case_name[id]);
+
+    stale_words = 0;
+    if (core_used && (core_falls_first || !link_used)) begin
+      core_reset_begin();
+      if (link_used) begin
+        reset_gap(1'b0);
+        link_reset_begin();
+      end
+    end else begin
+      link_reset_begin();
+      if (core_used) begin
+        reset_gap(1'b1);
+        core_reset_begin();
+      end
+    end
+    if (core_used)
+      load_case(next_case);
+
+    if (!link_used) begin
+      release_core(random_between(4, 12));
+    end else if (!core_used) begin
+      release_link(random_between(4, 12));
+      load_case(next_case);
+    end else if (core_rises_first) begin
+      release_core(random_between(4, 12));
+      release_link(random_between(1, 4));
+    end else begin
+      release_link(random_between(4, 12));
+      release_core(random_between(1, 4));
+    end
+    watch_output_restart(kind);
+  endtask
+
+  task automatic run_reset_pairs();
+    string cases [7] = '{"f422_8", "f420_10", "f422_10", "f420_8", "f422_8", "f420_10", "f422_10"};
+    set_profile(0, 1, 100);
+    load_case(cases[0]);
+    for (int kind = 0; kind < 6 && !failed; kind++)
+      reset_pair(case_count - 1, kind, cases[kind + 1]);
+    wait_done();
+    if (!failed)
+      for (int kind = 0; kind < 6; kind++)
+        $display("restart after the %s: %0d link cycles", restart_name(kind), restart_longest[kind]);
+  endtask
+
   task automatic run_pps();
     shaping = 1'b1;
     set_profile(0, 1, 100);
@@ -1105,23 +1272,26 @@ module leech_dsc_tb;
       case_dir = "tests/cases";
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 4000000;
+    if (!$value$plusargs("restart_limit=%d", restart_limit))
+      restart_limit = RESTART_LINK_CYCLES;
     random_state = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b);
     if (random_state == 0)
       random_state = 32'h1;
 
     start_up();
     case (test_name)
-      "workload":   run_workload();
-      "formats":    run_formats();
-      "stalls":     run_stalls();
-      "core_reset": run_core_reset();
-      "link_reset": run_link_reset();
-      "reset_edge": run_reset_edge();
-      "pps":        run_pps();
-      "width":      run_width();
-      "store":      run_store();
-      "ich":        run_ich();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    run_workload();
+      "formats":     run_formats();
+      "stalls":      run_stalls();
+      "core_reset":  run_core_reset();
+      "link_reset":  run_link_reset();
+      "reset_edge":  run_reset_edge();
+      "pps":         run_pps();
+      "width":       run_width();
+      "store":       run_store();
+      "ich":         run_ich();
+      "reset_pairs": run_reset_pairs();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     // nothing more may come out
