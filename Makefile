@@ -34,8 +34,17 @@ signoff-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # layout through global and detailed placement
+# the flow keeps its own copy of the netlist, which is renewed when the netlist's content changes
+FLOW_RESULTS = build/flow/results/asap7/leech_dsc/base
+NETLIST_STAMP = $(FLOW_RESULTS)/synth_netlist.sha256
+
 place: synth
+	@sum=$$(sha256sum $(SYNTH_NETLIST) | cut -d' ' -f1); \
+	  if [ "$$(cat $(NETLIST_STAMP) 2>/dev/null)" != "$$sum" ]; then \
+	    echo "netlist changed: the layout starts again from synthesis"; rm -f $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	  fi
 	$(MAKE) -C flow place NUM_CORES=$(JOBS)
+	sha256sum $(SYNTH_NETLIST) | cut -d' ' -f1 > $(NETLIST_STAMP)
 
 image: place
 	$(MAKE) -C flow image

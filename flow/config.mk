@@ -85,9 +85,9 @@ export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) -sink_clus
 export REPAIR_SETUP_MARGIN = 15
 export REPAIR_HOLD_MARGIN = 10
 export REPAIR_SKIP_VT_SWAP = 1
-# the first closure keeps 40 ps of setup for the kit update (review R11). with the chains in clock order the
-# flow's final read +26.7 ps and sign-off +37.0 (r07), so global route repairs to 35.
-export GRT_SETUP_MARGIN = 35
+# a margin of 35 ps here (r08) ended global route at +18.3 ps and the final report at +24.8, against +26.7
+# with none: the repair works on estimates that the incremental route then changes
+export GRT_SETUP_MARGIN = 0
 export GRT_HOLD_MARGIN = 15
 
 # routing
