@@ -76,13 +76,21 @@ module link_fifo (
   wire mem_write = wr_valid & ~wr_full & ~wr_hold & (wr_state == RUN) & rd_running;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       wr_pend <= 1'b1;
-      wr_ack <= 1'b0;
-    end else begin
+    else
       wr_pend <= wr_pend & ~wr_req;
-      wr_ack <= rd_req_seen & (wr_state == STOP);
-    end
+  end
+
+  // the acknowledge has no reset. A core reset that cleared it while the link side's request was still up
+  // would raise it again for that same request, and the link side, which saw it fall, would take the second
+  // one for the acknowledge of a request it made after a reset of its own. Written as if/else so that a
+  // four-state simulation settles it at the first edge.
+  always @(posedge clk) begin
+    if (rd_req_seen & (wr_state == STOP))
+      wr_ack <= 1'b1;
+    else
+      wr_ack <= 1'b0;
   end
 
   // the request and the phase have no reset: the request stays up until the link side
@@ -147,13 +155,18 @@ module link_fifo (
   assign rd_active = rd_open;
 
   always @(posedge link_clk) begin
-    if (!link_rst_n) begin
+    if (!link_rst_n)
       rd_pend <= 1'b1;
-      rd_ack <= 1'b0;
-    end else begin
+    else
       rd_pend <= rd_pend & ~rd_req;
-      rd_ack <= wr_req_seen & (rd_state == STOP);
-    end
+  end
+
+  // no reset, as on the write side
+  always @(posedge link_clk) begin
+    if (wr_req_seen & (rd_state == STOP))
+      rd_ack <= 1'b1;
+    else
+      rd_ack <= 1'b0;
   end
 
   always @(posedge link_clk) begin
