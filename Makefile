@@ -53,10 +53,13 @@ image: place
 layout: place
 	$(MAKE) -C flow finish NUM_CORES=$(JOBS)
 
-# hand-off views of the routed block
+# hand-off views of the routed block and of its kit-update ECO
 .PHONY: views
 views: layout
 	$(MAKE) -C flow views NUM_CORES=$(JOBS)
+	$(MAKE) kit-update eco
+	$(MAKE) -C flow views NUM_CORES=$(JOBS) RESULTS=$(abspath build/eco/results/asap7/leech_dsc/eco) \
+	  VIEWS=$(abspath build/eco/views) VIEW_LOGS=$(abspath build/eco/logs/views)
 
 check-floorplan: place
 	$(MAKE) -C flow check

@@ -11,7 +11,7 @@ NUM_CORES ?= 4
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R'
-RESULTS = $(WORK_HOME)/results/asap7/leech_dsc/base
+RESULTS ?= $(WORK_HOME)/results/asap7/leech_dsc/base
 REPORTS = $(WORK_HOME)/reports/asap7/leech_dsc/base
 
 .PHONY: floorplan place cts route finish image check clean
@@ -30,8 +30,8 @@ check: $(RESULTS)/3_place.def
 	python3 ../scripts/check_floorplan.py $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def --config config.mk
 
 # hand-off views of the routed block, each timing model from a session with its own corner alone
-VIEWS = $(WORK_HOME)/views
-VIEW_LOGS = $(WORK_HOME)/logs/asap7/leech_dsc/base
+VIEWS ?= $(WORK_HOME)/views
+VIEW_LOGS ?= $(WORK_HOME)/logs/asap7/leech_dsc/base
 # the models are written without the board's driving cell, which belongs to the top's timing. it names an RVT
 # buffer that the sessions don't load, and a driving cell at the clock port can enter every arc of a model.
 VIEW_SDC = $(WORK_HOME)/objects/asap7/leech_dsc/base/views_func.sdc
