@@ -6,6 +6,7 @@ include tests/checks.mk
 include eco/kit.mk
 include eco/eco.mk
 include tests/mutants/mutants.mk
+include tests/fifo/fifo.mk
 
 SIGNOFF = signoff run signoff/leech_dsc.toml
 JOBS ?= 4
@@ -83,7 +84,7 @@ early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
 # what CI runs at every landing
-ci: signoff-function xcheck xcheck-bad mutant-proofs mutant-proofs-bad kit-update kit-check kit-check-bad place equiv-placed early check-floorplan \
+ci: signoff-function xcheck xcheck-bad fifo-formal fifo-formal-bad mutant-proofs mutant-proofs-bad kit-update kit-check kit-check-bad place equiv-placed early check-floorplan \
   scan-shift scan-shift-bad
 
 # the whole sign-off of the routed block and the project's own checks of it, then the kit-update ECO built on

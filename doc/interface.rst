@@ -230,6 +230,41 @@ link_rst_n rises            two ``link_clk`` edges later the output stage
                             reset has ended; that PPS and its frame are sent.
 ==========================  ==================================================
 
+Both resets
+~~~~~~~~~~~
+
+When both domains are reset, in either order and overlapping or not, each
+side does what its own table gives, and the link FIFO runs a single clearing
+round for the two: the words left in it are dropped, both sides stop, both
+pointers are cleared, and transfers start again within the bound below after
+the later reset has ended.
+
+Link FIFO restart
+~~~~~~~~~~~~~~~~~
+
+The link FIFO has restarted when both of its sides are open again, so that
+the core side can write a word and the link side can read one. The bounds
+count from the last edge at which the FIFO sees a reset asserted, which is the
+second edge of that domain's clock after its reset pin rises. They hold at the
+nominal clocks for any phase between them, with every synchronized bit free to
+resolve one cycle late, for one reset of each domain, of any length, applied
+to a running FIFO.
+
+=============================  ========  ==========  ===============
+resets                         ns        clk cycles  link_clk cycles
+=============================  ========  ==========  ===============
+core only                      47.5      38          19
+link only                      45.0      36          18
+both, core reset first         45.0      36          18
+both, link reset first         47.5      38          19
+=============================  ========  ==========  ===============
+
+Two resets first seen at coinciding edges count as core reset first. A
+further reset of either domain before the restart begins another round, which
+the table does not bound. After a core reset, a word written before it can
+still be read at the first three ``link_clk`` edges after the edge at which
+the FIFO sees the reset, and never later. After a link reset it is never read.
+
 Integration notes
 -----------------
 
