@@ -536,7 +536,7 @@ ports are on the south edge. The ten line-buffer banks stand in two rows of
 five along the north and south edges, facing pairs (MY beside R0) sharing a
 pin channel of 16 um, and the rate buffer stands under the notch edge with its
 pins toward the output logic. The color history has a placement region at 60%
-density in the middle of the lower band. Signals route on M1 to M7, and M8
+density in the middle of the lower band. Signals route on M2 to M7, and M8
 and M9 carry the power mesh, whose M9 straps are the block's supply pins.
 
 Size

@@ -1,0 +1,319 @@
+Leech-DSC integration notes
+===========================
+
+Leech-DSC is delivered to the SoC as the hard block ``leech_dsc``, built in
+ASAP7 with one slice engine and 11 ``fakeram_256x64`` SRAM macros. Its outline
+is an L whose notch at the northeast corner holds the HDMI link-layer
+controller. The block is signed off. Run r10, ``make signoff`` on a clean
+checkout of commit 95d2951, ended with ``SIGNOFF PASS leech_dsc: 28 passed``,
+and the project's checks of the routed block passed. The throughput goal is
+met (3,000 source pixels a kilocycle against at least 2,970). Every figure
+below is from run r10. The views in ``build/flow/views`` come from the same
+commit built in the working tree, with the routed DEF, netlist and parasitics
+of run r10. A second block, ``leech_dsc_eco``, is the same layout brought to
+the updated kit (see `Kit-update ECO`_).
+
+Outline
+-------
+
+Coordinates are in micrometres from the lower left corner of the die's
+bounding box, which is the origin of the LEF macro and of the GDS cell. The
+derivation of the sizes is in the specification, section Floorplan.
+
+======================  ======================================================
+quantity                value
+======================  ======================================================
+LEF size                293.76 x 185.22 um (54,410.2 um2), class BLOCK
+die outline             (0, 0), (293.76, 0), (293.76, 103.68),
+                        (177.984, 103.68), (177.984, 185.22), (0, 185.22)
+notch                   x from 177.984 to 293.76, y from 103.68 to 185.22
+                        (115.776 x 81.54 um)
+die area of the L       44,969.9 um2
+core                    the die less 2.16 um on every edge, 289.44 x 180.90 um
+                        at (2.16, 2.16), L core 42,919.3 um2, 54.5% utilized
+======================  ======================================================
+
+The block's signals are routed on M2 to M7. M1 holds only the cells' own
+shapes and the vias to their pins, and M8 and M9 carry the power mesh and no
+signal. The abstract closes M1 to M7 over the whole L, and M8 and M9 only
+around the straps of the mesh, so the top can route across the block on M8
+and M9 between the straps. No obstruction of any layer reaches into the notch,
+and each pin shape lies within the obstruction of its own layer. About 37,200
+threshold-implant shapes (LVTN, LVTP, SLVTN, SLVTP) are obstructions too.
+
+Pins
+----
+
+Every signal pin is fixed and has one rectangle on one layer. Within an edge
+the pins follow the order of the table, with bus bits in increasing order.
+The input bus is on the west edge (x = 0), centred at 0.4 of the core height,
+with shapes of 0.084 x 0.024 um. The output bus and the link clock and reset
+are on the notch edge, the south-facing edge of the notch at y = 103.68, with
+shapes of 0.024 x 0.2 um that run from y = 103.38 to 103.58. They stand
+0.1 um inside the edge because pins that ended on the edge found no router
+access in the block's own route. The core clock, the core reset and the test
+ports are on the south edge (y = 0), with shapes of 0.024 x 0.084 um at a
+nominal pitch of 1 um, snapped to the M5 tracks (steps of 0.96 or 1.008 um).
+The table gives pin centres along the edge (y on the west edge, x on the
+others), from the LEF and the final DEF, which agree.
+
+======  =====  =====  =========================================  ====  =======  =======
+edge    layer  pitch  ports, in order                            pins  first    last
+======  =====  =====  =========================================  ====  =======  =======
+west    M4     0.192  in_cfg                                     1     61.836
+                      in_data[0] to in_data[127]                 128   62.028   86.412
+                      in_error, in_ready, in_valid               3     86.604   86.988
+notch   M5     0.192  out_cfg                                    1     196.044
+                      out_data[0] to out_data[127]               128   196.236  220.620
+                      out_last, out_ready, out_slice, out_valid  4     220.812  221.388
+                      link_clk, link_rst_n                       2     221.580  221.772
+south   M5     1      clk, rst_n, test_mode, scan_en             4     209.244  212.220
+                      scan_in[0] to scan_in[7]                   8     213.228  220.236
+                      scan_out[0] to scan_out[7]                 8     221.244  228.252
+======  =====  =====  =========================================  ====  =======  =======
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9 only, 14 vertical straps each, 1.6 um wide
+at a pitch of 21.6 um. The straps stand in pairs 1.6 um apart, with the left
+edges of the VSS straps at x = 3.36 + 21.6 k um and those of the VDD straps at
+x = 6.56 + 21.6 k um (k = 0 to 13). The eight pairs west of the notch run from
+y = 2.151 to 183.069 um, and the six pairs from x = 176.16 um on end at
+y = 102.68 um, 1 um below the notch edge. The top must feed every strap.
+
+Sign-off found a static drop of 0.865% (6.05 mV) on VDD and 0.908% (6.36 mV) on
+VSS, against a limit of 3%, both worst among the predictor's clock gates and
+clock buffers near (82, 153). The analysis assumes an ideal supply at all 14
+strap shapes of each net, so the drop in the top's grid adds to it. The
+currents come from the workload's activity at TT (86.06 mW, 58.2 mW of it in
+the macros at 3 mW each plus their Liberty figures), so the figure is an
+estimate wherever the SRAMs' real current matters.
+
+Clocks
+------
+
+``clk`` (800 MHz) and ``link_clk`` (400 MHz) are asynchronous to each other.
+Each drives its own tree of ``BUFx12_ASAP7_75t_L`` cells from its port, and
+every port of the block is timed against one clock alone. The insertion delay
+below is the arrival at the register clock pins less the arrival at the port.
+The mean is from sign-off's clock check, and the range and skew are from the
+project's final checks, which count the SRAM clock pins among the registers of
+``clk``.
+
+==========  ======  ===================  ====================  ==========
+clock       corner  mean insertion (ps)  range over registers  skew (ps)
+==========  ======  ===================  ====================  ==========
+clk         SS      313.1                292.5 to 337.8        45.3
+clk         TT      235.5
+clk         FF      191.7                176.2 to 211.0        34.8
+link_clk    SS      95.8                 94.7 to 99.1          4.4
+link_clk    TT      68.8
+link_clk    FF      53.6                 52.5 to 56.4          3.9
+==========  ======  ===================  ====================  ==========
+
+Sign-off measured 42.6 ps of slew at the register clock pins (TT). At every
+corner the port registers of ``clk`` lie within 14.5 ps of their mean, and
+those of ``link_clk`` within 2.3 ps. The block meets both clocks at every
+corner after extraction with 5% on-chip variation, with +54.6 ps of setup at
+SS and +11.0 ps of hold at FF.
+
+Resets
+------
+
+``rst_n`` resets the core and ``link_rst_n`` the link side. Both are active
+low and independent. Each is asserted asynchronously and released through a
+two-stage reset synchronizer in its own clock domain, which ``test_mode``
+bypasses. The interface specification, section Resets, gives what each reset,
+alone or with the other, does at the ports and when each side works again.
+
+Both clocks must run while either reset is asserted, because each side of the
+link FIFO learns of the other side's reset through a synchronizer, and clears
+its pointer only then. The two resets may come in either order, overlapping or
+not, as a chip-wide reset does. The FIFO then runs one clearing round for both
+and takes words again within 18 or 19 ``link_clk`` cycles (45.0 or 47.5 ns),
+counted from the second edge of each domain's clock after its reset pin rises,
+whichever is later. A further reset before the restart begins a new round,
+which the bound does not cover. After a core reset, a word written before it
+can still leave at the first three ``link_clk`` edges after the FIFO sees it.
+
+The reset race of the frozen RTL is fixed at commit 95d2951, where the
+pointer-clear acknowledges lost their reset. A search of the FIFO's states,
+with every synchronized bit free to resolve a cycle late, proves the handshake
+(Link FIFO reset check).
+
+Each reset is bounded from its pin to its synchronizer by one period of its
+own clock (1,250 ps for ``rst_n``, 2,500 ps for ``link_rst_n``), with no hold
+check. The timing models cannot carry that bound. They show plain setup and
+hold checks on the two pins instead, and the asynchronous assertion as arcs
+from ``rst_n`` to ``in_ready`` and from ``link_rst_n`` to ``out_valid``. The
+top must constrain the reset pins as the block does.
+
+Link FIFO
+---------
+
+The two clock domains meet only in the link FIFO. Its 16 entries of 131 bits
+(the output word with ``out_cfg``, ``out_slice`` and ``out_last``) are
+registers written on ``clk``, and the link side reads an entry only after the
+synchronized write pointer has passed it. The pointers cross in Gray code and
+the pointer-clear handshake as single bits, each through two flops. A word is
+visible on the link side two to three ``link_clk`` edges after it is written,
+and an entry freed by a read is seen on the core side two to three ``clk``
+edges later. Inside the block every path between the clocks is bounded by
+``set_max_delay`` of 1,250 ps with no hold check. A top that times the block
+flat, from its netlist and parasitics, must apply these exceptions too.
+Sign-off's crossing check found every crossing listed with its scheme.
+
+The link layer cuts the coded stream into chunks by ``out_slice`` and
+``out_last``, and the block does not count chunk_size. In this one-engine
+build ``out_slice`` is low on every word.
+
+Port timing
+-----------
+
+The budgets below are the time spent outside the block, counted from the mean
+arrival of the clock at the block's registers (the table under `Clocks`_).
+Every minimum budget is 0, which keeps the hold check of each port. The
+constraints assume a ``BUFx2_ASAP7_75t_R`` driving each input, the clocks
+included, and a load of 5 fF on each output.
+
+=============================================  ==========  ======  ==========
+ports                                          clock       mode    budget
+=============================================  ==========  ======  ==========
+in_data, in_cfg, in_valid, in_ready, in_error  clk         both    560 ps
+out_data, out_cfg, out_slice, out_last,        link_clk    both    1,000 ps
+out_valid, out_ready
+scan_in, scan_out                              clk         func    560 ps
+scan_in, scan_out                              clk         shift   2,000 ps
+rst_n, link_rst_n                              none        func    see `Resets`_
+=============================================  ==========  ======  ==========
+
+Every input is sampled, and every output driven, by a register of the block.
+The exceptions are ``out_ready``, which drives the output stage's load enable
+and the FIFO's read directly, and the reset gating of ``in_ready`` and
+``out_valid`` (see `Resets`_). The input formatter, which samples the input
+bus, is placed well inside the block (see `Open items`_). The delivered
+constraints take the mean clock arrival from the sign-off command's procedure
+``at_mean_arrival``. A top-level timer that reads them without it must give
+the port delays against the clock and add the mean insertion delay itself.
+
+Scan
+----
+
+The block has 14,322 scan flops in 8 chains, each from ``scan_in[i]`` to
+``scan_out[i]``. The scan flops have QN only, so data inverts at each flop.
+Run r10 traced and flushed every chain of its routed netlist (Verification
+checks, section Scan shift test).
+
+==================  =========  ==============  ===============
+chains              flops      polarity        lockup latches
+==================  =========  ==============  ===============
+0, 1, 4, 5, 6       1,790      non-inverting   none
+2                   1,790      non-inverting   2
+3, 7                1,791      inverting       none
+==================  =========  ==============  ===============
+
+Every chain starts and ends on a ``clk`` flop, so the scan ports are timed
+against ``clk``. Chain 2 holds the 165 ``link_clk`` flops as one block, which
+it enters through a ``DLLx1`` lockup latch clocked by the ``clk`` flop before
+it and leaves through a second latch clocked by the last ``link_clk`` flop.
+Each latch is transparent on the low phase of its clock. The four flops of the
+two reset synchronizers have no scan twin and are on no chain, and the macros
+are not scanned. Clock gates whose test enable synthesis tied low are joined
+to ``scan_en``, so every gated register takes the shift clock.
+
+In shift both clocks come from the tester at 10 ns on the same edge,
+``scan_en`` and ``test_mode`` are high, and both resets are held high. In the
+functional mode ``scan_en`` and ``test_mode`` must be low. The shift
+constraints time the two clocks as synchronous, so the chain's steps into and
+out of each lockup latch keep their setup and hold checks. The functional
+crossing paths end at data pins, which ``scan_en`` deselects, and keep their
+bound of 1,250 ps. Run r10 gave +925.3 ps of setup at SS and +11.0 ps of hold
+at FF in shift. The project's own check of the steps through the lockup
+latches read a worst hold of +23.5 ps at FF and at least 4,629 ps of setup.
+The shift SDC of the views holds these constraints.
+
+Hand-off views
+--------------
+
+``make views`` builds the layout if needed and writes these views into
+``build/flow/views``, and the same files for the ECO into ``build/eco/views``.
+
+======================  =======================================================
+file                    view
+======================  =======================================================
+leech_dsc.gds           layout, the flow's merged GDS
+leech_dsc.lef           abstract for placement and routing at the top
+leech_dsc_ss.lib        timing model ``leech_dsc_ss``, SS, 0.63 V, 100 C
+leech_dsc_tt.lib        timing model ``leech_dsc_tt``, TT, 0.70 V, 25 C
+leech_dsc_ff.lib        timing model ``leech_dsc_ff``, FF, 0.77 V, 0 C
+leech_dsc.v             netlist without tap, decap and filler cells
+leech_dsc.pwr.v         netlist of every cell with its supply pins, for LVS
+leech_dsc.spef          parasitics from the flow's extraction
+leech_dsc_func.sdc      constraints of the functional mode
+leech_dsc_shift.sdc     constraints of scan shift
+======================  =======================================================
+
+Each timing model comes from a session of its own corner with the clocks
+propagated, so every arc holds the block's clock insertion delay. The models
+leave out the port delays, loads and derates, the board's driving cell and
+every exception with ``-to`` or ``-through``. ``scan_en`` and ``test_mode``
+have no arcs, so the models cover the functional mode only. The SDC files are
+plain copies of the block's constraints (layout flow notes, section Hand-off
+views).
+
+The GDS holds ``fakeram_256x64`` as an empty cell, so the SRAM layout must be
+supplied at the top, and sign-off's DRC and LVS took the macro as its pins.
+The DRC deck ran on 114 of the die's 570 windows. ASAP7 has no LVS deck, so
+the metal and vias were traced to the cells' pins, and it has no antenna
+rules. The top's own checks with the SRAM layout must cover the block.
+
+Kit-update ECO
+--------------
+
+A kit release that followed the first closure bans every SLVT flip-flop and
+the smallest XOR2, XNOR2 and clock-gate cells, and raises wire capacitance by
+8% on M1 to M3 and by 5% on M4 to M7. The ECO (``make eco``) swaps the banned
+cells of the routed ``leech_dsc``, repairs timing on wires extracted with the
+kit's scaled rules and routes only the changed nets again. The result is
+delivered as ``leech_dsc_eco``.
+
+The outline, pins, pin order, macros and power grid of ``leech_dsc_eco`` are
+those of ``leech_dsc``. The frozen check of the ECO's sign-off and the ECO's
+own layout checks verify this (Kit-update ECO, section Checks, and Kit update,
+section Checks of the ECO's layout). The two abstracts as built differ only in
+their threshold-implant shapes, so the top's floorplan serves both.
+
+The ECO's netlists, GDS, parasitics (from the scaled rules) and timing models
+differ from the block's. A SoC that takes the updated kit must use the views
+in ``build/eco/views``, and the timing figures in these notes then do not
+apply. Both sets use the same cell and library names, so a top reads one set
+or the other. Kit update: timing cost gives what the update cost. For the
+ECO's sign-off verdict and figures, see the README's targets table.
+
+Open items
+----------
+
+These points stay open for integration:
+
+- SRAM models. ``fakeram_256x64`` has a typical Liberty view only, which
+  serves SS, TT and FF alike. The constraints derate its cell delays by 10%
+  early and late, against 5% for every other cell and net, and sign-off
+  reports every path that touches a macro as an estimate. No port arc of the
+  models passes through a macro. The macros' power, and so the drop figure,
+  is an estimate too.
+- Equivalence with the RTL. The rtl check proves all but 1,128 of 43,937
+  compare points, which rest on 64 random runs of 20,000 cycles. Both
+  equivalence checks compare only with ``scan_en`` and ``test_mode`` low.
+- Link FIFO bounds. The handshake is proved, but the properties of the words
+  and the restart bounds come from a bounded search (30 and 160 steps). The
+  restart bounds cover one reset of each domain at the nominal clocks.
+- Asynchronous reset assertion. Its crossing entry (scheme "other") is taken
+  by the sign-off command on its written reason and is not verified.
+- Release runs. ``signoff run --release`` was not run on either block.
+- Input placement. The input formatter sits about 210 um east of the input
+  pins, because it also forwards each frame's PPS words to the output muxer,
+  so each input net crosses much of the block. Timing is met.
+- Views at the top. Neither set has been tried in a top-level design.
+
+Run r10 left 2 of 30 mutants, one argued unreachable and one proved equivalent.
