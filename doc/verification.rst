@@ -70,7 +70,9 @@ Scan shift test
 ---------------
 
 The placed layout contains eight scan chains, stitched after the first global
-placement. Each runs from ``scan_in[i]`` to ``scan_out[i]`` through SDFH scan
+placement. After the clock tree is built, each chain's run of core-clock flops
+is put in the order of the flops' clock paths, so the routed chains differ from
+the placed ones in order but not in length or polarity. Each runs from ``scan_in[i]`` to ``scan_out[i]`` through SDFH scan
 flops, which give QN only and so invert, a lockup latch (DLL) where a chain
 changes clock, and buffers or inverters from the placement repair. The test
 writes a netlist from the placed DEF with ``scan_out`` kept as a port
@@ -122,3 +124,35 @@ run time                       about 10 s for the placed netlist and 20 s
 The test is functional only. It shows the connections and the polarity of
 each chain, not shift timing, which is left to static timing in the shift
 mode.
+
+Other checks
+------------
+
+The checks below came with the second closure and the kit update. Each also
+runs on a bad input, which it must refuse.
+
+==============================  ==============================================  ==========================================
+target                          passes when                                     bad input
+==============================  ==============================================  ==========================================
+``make fifo-formal``            the state search of the link FIFO proves the    the FIFO of the frozen RTL (cb83fee), on
+                                reset handshake and finds no stale read or      which the handshake fails at step 22
+                                late restart within its bounds
+                                (``tests/fifo/README.rst``)
+``make mutant-proofs``          the two proofs behind the equivalent            the mutated hold path, no spacing
+                                ``kept_b[22]`` mutant pass                      assumption, and an input formatter whose
+                                (``tests/mutants/README.rst``)                  phase is held
+``make shift-crossing``         the chain steps between the clocks, through     the shift constraints with hold cut
+                                the lockup latches, meet setup at SS and hold   between the whole clocks: no hold path is
+                                at FF in the shift mode                         found
+``make kit-check``              the kit update's rules and layer values differ  unscaled and mis-scaled rules and layer
+                                from the kit's by exactly the update's factors  values, a missing file, a short row, a
+                                on exactly its layers, and the banned list is   banned list one short
+                                what the Liberty files give
+``make eco-checks``             the ECO's layout has no banned cell, its        the frozen layout (banned cells), a moved
+                                macros and power grid equal the frozen          macro, a removed strap, SLVT over 25%, a
+                                layout's, and SLVT is at most 25%               cut DEF
+==============================  ==============================================  ==========================================
+
+``make hold-report`` is a report rather than a check: it classes the hold
+buffers of the routed block by endpoint, path and clock pair, and fails only
+when an input is missing.
