@@ -109,8 +109,9 @@ Findings of the first review
      - A 30 ps margin is less than the kit update's cost (about 16 ps for an
        SLVT flop and 2.6% of path delay for wire capacitance).
      - The first closure keeps 40 ps, flops in LVT and SLVT at 15% or less.
-     - Run r05: sign-off setup +44.3 ps at SS, SLVT 11.4% of the cells. The
-       kit update's sign-off is still to come.
+     - Run r10: sign-off setup +54.6 ps at SS and SLVT 11.6% of the cells at
+       the closure; the kit-update ECO on that layout signed off at +34.2 ps
+       (Kit update: timing cost).
    * - R12
      - minor
      - A word offered in the cycle that ``rst_n`` falls was counted by the

@@ -16,6 +16,10 @@ r03     b8b4a71    GDS                 +0.6 final      0            +11.2      0
 r04     4f1efd3    GDS                 +24.6 final     0            +4.1       not read    0      24,791
 r05     cb83fee    GDS, sign-off       +44.3 sign-off  0            +7.3       0 (real)    0      23,984
 r06     fa03edb    clean sign-off      +44.3 sign-off  0            +7.3       0 (real)    0      23,984
+r07     1c7ef04    GDS, part sign-off  +37.0 sign-off  0            +10.0      not read    0      23,598
+r08     8ecb135    GDS                 +24.8 final     0            +11.9      not read    0      23,999
+r09     95d2951    GDS, ECO            +41.8 final     0            +12.2      not read    0      23,531
+r10     95d2951    clean sign-off      +54.6 sign-off  0            +11.0      0 (real)    0      23,531
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
@@ -38,6 +42,13 @@ its DRC count is the router's.
 - r06_clean_signoff.rst: ``make signoff`` from a clean checkout: the sign-off
   command's verdict is OPEN, with the throughput goal the only miss, and the
   project's checks pass.
+- r07_scan_order.rst: scan chains put in clock-tree order after the tree, on
+  the frozen netlist of cb83fee (hold buffers 2,203 against 9,798), and r08,
+  a global-route repair to 35 ps that made setup worse and was undone.
+- r09 is commit 95d2951 built in the working tree, with the ECO on it; it gave
+  the same figures as r10.
+- r10_release_candidate.rst: ``make signoff`` of both levels from a clean
+  checkout of 95d2951, with ``--record``.
 
 Sign-off command, partial runs
 ------------------------------

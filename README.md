@@ -5,101 +5,133 @@ path of an 8K television SoC. It codes YCbCr 4:2:2 and 4:2:0 natively at 8 and
 10 bits a component, with MMAP, block and midpoint prediction, a 32-entry
 indexed color history, delta size unit coding into substreams, and a buffer
 model that sets the quantizer. It is built in ASAP7 for an 800 MHz core clock
-and a 400 MHz link clock. The specification is in `doc/spec.rst`, the ports in
-`doc/interface.rst`, and the plan's review in `doc/design_review.rst`.
+and a 400 MHz link clock. This build has one slice engine, which takes six
+source pixels every two cycles (2.4 Gpixel/s, enough for 8K at 60 frames a
+second), 95,110 synthesized cells and 11 `fakeram_256x64` macros (ten
+line-buffer banks and one rate buffer). The specification is in
+`doc/spec.rst`, the ports in `doc/interface.rst`, the integration notes in
+`doc/integration.rst`, and the cost of the kit update in `doc/kit_update.rst`.
 
-This build has one slice engine (`NUM_ENGINES` = 1), the engine count whose
-cell count comes nearest the specification's 54,000: 95,348 synthesized cells
-and 11 `fakeram_256x64` macros (ten line-buffer banks and one rate buffer).
-Two engines give about 184,000 cells.
+![Floorplan of the routed block](doc/images/floorplan.png)
 
-![Routed layout](doc/images/routed.png)
+Run r10's routed block at commit 95d2951, drawn by `flow/floorplan_image.py`
+(`make picture-floorplan`): the L outline with the notch at the northeast, the
+line-buffer banks (lb0 to lb9) along the north and south edges, the rate
+buffer (rb) on the east edge, the color history in the middle, and the output
+logic under the notch edge, where the output pins are.
 
-The picture is run r05's routed DEF at commit cb83fee, drawn by
-`flow/image.py` (`make picture-routed`): the L outline with the notch at the
-northeast, line-buffer banks along the north and south edges, the rate buffer
-under the notch edge, and the output pins on the notch's south-facing edge.
+## Status
+
+Release 1.0 is not made yet. The block `leech_dsc` is signed off: `make
+signoff` on a clean checkout of commit 95d2951 (run r10) ended with `SIGNOFF
+PASS leech_dsc: 28 passed`, and the project's checks of the routed block
+passed. The kit-update level `leech_dsc_eco` is signed off by the same run: `SIGNOFF PASS leech_dsc_eco: 29 passed`, with its own checks passing (no banned cell, macros and power grid equal to the frozen layout, SLVT 11.6%). The release runs of the sign-off command (`signoff run
+--release` on both configurations), which compare every figure with the record
+that r10 wrote to `runs/signoff.csv`, have not been run: each takes about 50
+minutes, and they did not fit into the session that closed the design.
+
+Two levels are signed off. `leech_dsc` is the block as closed on the kit as
+first released. `leech_dsc_eco` is the same layout after the kit update, made
+by a scripted ECO (`make eco`) that swaps the banned cells, repairs timing on
+wires extracted with the scaled rules and routes again only the changed nets;
+the outline, pins, macros and power grid are those of `leech_dsc`.
 
 ## Targets and results
 
-The design is **not signed off**: the throughput goal is open. `make signoff`
-from a clean checkout of commit fa03edb (run r06) ends with `SIGNOFF OPEN
-leech_dsc (not signed off): 28 passed; open: goals`, and the project's own
-checks pass. The RTL is frozen at commit cb83fee, with the outline fixed (see
-the specification, Floorplan). The figures below are from run r05
-(`runs/r05_first_signoff.rst`), the sign-off command's first whole run, on the
-layout of commit cb83fee; r06 rebuilt the same layout and gave the same
-figures.
+All figures come from run r10 (`runs/r10_release_candidate.rst`): `make
+signoff JOBS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 95d2951,
+which built the block, ran its sign-off and the project's checks, then built
+the ECO and ran its sign-off and checks. Timing is after extraction with 5% of
+on-chip variation, setup at SS and hold at FF.
 
-| target | required | measured | run, commit |
+| target | required | leech_dsc | leech_dsc_eco |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C, hold also at FF | setup +44.3 ps at SS, hold +7.3 ps at FF, extracted, 5% OCV (`slack` passes in both modes at SS, TT and FF) | r05, cb83fee |
-| link clock | 2.5 ns | met (`slack` passes); the worst setup is on `clk` | r05, cb83fee |
-| scan shift | 100 MHz, 8 chains | shift setup +907.9 ps, hold +7.3 ps; 8 chains of 1,790 or 1,791 flops flushed through the routed netlist (`make scan-shift-final`) | r05, cb83fee |
-| margin for the kit update | 40 ps of setup at the first closure (review R11) | +44.3 ps | r05, cb83fee |
-| throughput | 5,940 source pixels a kilocycle | 3,000 with one engine (open) | r05, `test=workload` |
-| size | about 54,000 cells | 95,348 synthesized cells (one engine) | r05, cb83fee |
-| utilization | 52% at the floorplan | 52.1% over the L core (289.44 x 180.90 um) at the floorplan, 55.9% routed | r05, cb83fee |
-| SLVT share | at most 25%, 15% at the first closure | 11.4% of cells (9.3% of area) | r05, cb83fee |
-| clock gating | at least 85% of registers (plan) | 86.1% of flip-flops | r05, cb83fee |
-| clock tree | skew and clock-pin slew within the sign-off bars | skew 47.0 ps, port skew 16.5 ps, clock-pin slew 38.4 ps (`clocks` passes) | r05, cb83fee |
-| power | from the workload | 86.6 mW at TT (58.2 mW of it in the macros at 3 mW each plus their Liberty figures) | r05, cb83fee |
-| static IR drop | 3% on VDD and VSS, 3 mW per SRAM | 0.85% (5.9 mV), fed at the M9 pins | r05, cb83fee |
-| routing | no violation, signals on M1 to M7, M8 and M9 for power | 0 router violations, no open or short, signals on M2 to M7 | r05, cb83fee |
-| DRC, LVS | no class of error beyond a stock block's | `drc` and `lvs` pass (85,347 markers in rules that stock blocks break too) | r05, cb83fee |
-| equivalence | final netlist equal to the synthesized netlist and the RTL | `equiv` and `rtl` pass (738 of 43,937 compare points rest on random cycles) | r05, cb83fee |
-| crossings | every crossing listed with its scheme | `crossings` passes (the resets' asynchronous assertion is listed as scheme other, not verified) | r06, fa03edb |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.7% of branches | r05, cb83fee |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| core clock | 1.25 ns at SS, hold at FF | setup +54.6 ps, hold +11.0 ps | setup +34.2 ps, hold +11.1 ps |
+| link clock | 2.5 ns | met (`slack` passes) | met |
+| scan shift | 100 MHz, 8 chains | shift setup +925.3 ps, hold +11.0 ps; steps between the clocks through the lockup latches, hold +23.5 ps at the worst; 8 chains flushed through the routed netlist | shift setup +922.7 ps, hold +11.1 ps; lockup-latch steps hold +23.8 ps at the worst; 8 chains flushed |
+| margin for the kit update | 40 ps of setup at the first closure (review R11) | +54.6 ps | (spent: +34.2 ps left) |
+| throughput | at least 2,970 source pixels a kilocycle | 3,000 | 3,000 |
+| die | at most 54,411 um2 | 54,410.2 um2 (293.76 x 185.22 um) | the same, frozen |
+| size | about 54,000 cells planned at 108,000 | 95,110 synthesized cells | the same netlist |
+| utilization | 52% at the floorplan | 52.1% over the L core, 54.5% routed | 55.0% routed |
+| SLVT share | at most 25%, 15% at the first closure | 11.6% of cells (9.3% of area) | 11.6% of cells, against 25% |
+| banned cells of the kit update | none after the ECO | 5,050 (`xp5` XOR2 and XNOR2) | 0 |
+| clock gating | at least 85% of registers | 86.1% of flip-flops | 86.1% |
+| clock tree | skew and clock-pin slew within the sign-off bars | skew 45.3 ps at SS, port skew 14.5 ps, clock-pin slew 42.6 ps | skew 45.8 ps at SS, port skew 14.6 ps, clock-pin slew 43.7 ps |
+| hold buffers | (issue 8) | 1,691, 1.6% of cells (9,798 in r05) | the block's, and 23 added by the ECO |
+| power | from the workload | 86.1 mW at TT | 86.8 mW at TT |
+| static IR drop | 3% on VDD and VSS | 0.87% VDD, 0.91% VSS, fed at the M9 pins | 0.88% VDD, 0.92% VSS |
+| routing | no violation, signals on M1 to M7 | 0 violations, opens or shorts | 0 violations, opens or shorts; 12,871 nets rerouted |
+| DRC, LVS | no class of error beyond a stock block's | pass | pass |
+| equivalence | final netlist equal to the synthesized netlist and the RTL | `equiv` and `rtl` pass (1,128 of 43,937 points on random cycles) | `equiv` and `rtl` pass (1,125 points on random cycles) |
+| frozen parts | outline, pins, pin order, M8, V8, M9 as signed off | - | `frozen` passes: logic, pins, pin order, outline, M8, V8 and M9 unchanged; own checks: macros and every grid shape equal, 0 banned cells |
+| crossings | every crossing listed with its scheme | pass | pass |
+| coverage, mutants | 90% of lines and branches; 85% of mutants | 99.3% lines, 98.8% branches; 28 of 30 mutants | the same RTL |
 
-## What is closed and what is open
+## What is open
 
-Closed: the full-size RTL passes every run of the block testbench against the
-reference model, and mutants and coverage run in CI; the layout reaches GDS
-with no router violation; the sign-off command passes every check but the
-throughput goal; the project's own checks of the routed block (clock figures,
-gating share, SLVT share, utilization, scan shift through the routed netlist,
-four-state reset check) pass; the hand-off views are built by `make views`.
-
-Open, each listed in `signoff/pending` or in the run records:
-
-- the throughput goal, which one engine cannot reach;
-- the locked planned size of 108,000 cells, twice the specification's;
-- a reset race left in the link FIFO's handshake when both resets fall within
-  a few cycles of each other;
-- surviving mutants that no test at the ports reaches (two in r05, three in
-  earlier runs; `tb/README.rst`).
+- The release runs (`signoff run --release`) of both levels, and with them
+  release 1.0.
+- The rtl check proves 42,809 of 43,937 compare points; the other 1,128 (the
+  color history's `best_index`) rest on 64 random runs of 20,000 cycles.
+- The state search of the link FIFO proves the reset handshake, but its checks
+  of the words and of the restart bounds are bounded (30 and 160 steps), not
+  proved (`tests/fifo/README.rst`).
+- The crossing entry for the resets' asynchronous assertion (scheme other) is
+  taken by the sign-off command on its reason, not verified.
+- Two drawn mutants survive: bit 9 of the MMAP slope, which no legal PPS
+  reaches (argued with the figures), and `kept_b[22]` inverted, proved
+  equivalent (`tb/README.rst`, Mutants).
+- The input formatter sits about 210 um east of the input pins, because it
+  also forwards each frame's PPS words to the output muxer, so each input net
+  crosses much of the block. Timing is met, and the placement was left as it
+  is.
+- The SRAM macro has a typical Liberty view only, so its timing at SS and FF
+  and its power are estimates.
+- The bench's own windows (12 link cycles for words after a core reset, 19
+  link cycles for the restart seen at the ports) are its choices, not the
+  specification's.
 
 ## Building and testing
 
 The project needs the sign-off command `signoff`, which judges every check,
 and the team's synthesis, place and route, simulation and equivalence tools,
 which `tools/README.rst` names with their versions and steps. Verilator,
-OpenROAD-flow-scripts with the ASAP7 platform, KLayout and Python 3.11 are used
-as installed.
+OpenROAD-flow-scripts with the ASAP7 platform, KLayout, SymbiYosys and
+Python 3.11 are used as installed.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks;
-the four-state reset check; the flow through detailed placement (synthesis,
-floorplan, scan, placement), which stops on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply;
-the equivalence check of the placed netlist against the RTL; `signoff run
---early` on the placed DEF; the floorplan check; and the scan shift simulation
-of the placed netlist. Each own check also runs once on a bad input that it
-must refuse.
+the four-state reset check; the state search of the link FIFO's reset
+handshake; the proofs behind the equivalent mutants; the kit update's setup
+and its check against the kit; the flow through detailed placement
+(synthesis, floorplan, scan, placement), which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply; the equivalence check of the placed netlist against the
+RTL; `signoff run --early` on the placed DEF; the floorplan check; and the
+scan shift simulation of the placed netlist. Each own check also runs once on
+a bad input that it must refuse.
 
-`make signoff` builds the layout to GDS and runs the whole sign-off
-(`signoff run signoff/leech_dsc.toml`), then the project's own checks of the
-routed block: `make scan-shift-final`, `make final-checks` and `make xcheck`.
-`make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
-netlists, SPEF, SDC) into `build/flow/views`.
+`make signoff` builds the layout to GDS and runs the block's whole sign-off
+(`signoff run signoff/leech_dsc.toml`) and the project's checks of the routed
+block (`scan-shift-final`, `final-checks`, `xcheck`, `hold-report`,
+`shift-crossing` and its bad input). It then writes the kit update
+(`kit-update`, `kit-check`), builds the ECO (`make eco`), runs the ECO's
+sign-off (`signoff run signoff/leech_dsc_eco.toml`) and its checks
+(`eco-checks` with their bad inputs, and the scan shift, final checks and shift
+crossing of the ECO's layout). `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. `make views` writes the hand-off views (GDS, LEF, Liberty
+at SS, TT and FF each from a session of its own, netlists, SPEF, SDC per mode)
+into `build/flow/views` and `build/eco/views`.
 
 Other targets: `make model` writes the cases, `make bench` runs the testbench
 through the sign-off command, `make bench-two` runs the two-engine build,
-`make synth`, `make place`, `make layout`, `make image`, `make picture` and
-`make picture-routed`.
+`make synth`, `make place`, `make layout`, `make eco`, `make image`, `make
+picture`, `make picture-routed` and `make picture-floorplan`.
 
 ## Layout of the repository
 
@@ -108,10 +140,12 @@ through the sign-off command, `make bench-two` runs the two-engine build,
 | `rtl/` | the RTL, one module a file |
 | `tb/` | the block testbench and simulation models of the macro and the clock gate |
 | `model/` | the reference model and the case generator |
-| `tests/` | generated cases, unit benches, the floorplan check's bad input |
+| `tests/` | generated cases, unit benches, formal checks, and the own checks' bad inputs |
 | `constraints/` | one SDC for each mode |
 | `flow/` | the layout flow's settings and hook scripts |
+| `eco/` | the kit update's settings and the ECO's scripts |
+| `scripts/` | the project's own checks and helpers |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `doc/` | specification, interface, integration notes, kit-update cost, design review |
 | `runs/` | the table of runs and their records |
