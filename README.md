@@ -18,7 +18,14 @@ Run r10's routed block at commit 95d2951, drawn by `flow/floorplan_image.py`
 (`make picture-floorplan`): the L outline with the notch at the northeast, the
 line-buffer banks (lb0 to lb9) along the north and south edges, the rate
 buffer (rb) on the east edge, the color history in the middle, and the output
-logic under the notch edge, where the output pins are.
+logic under the notch edge, where the output pins are. Prediction and the
+line-buffer control sit west of the history beside the banks and the input
+pins. The quantizer lies in the north band and the rate control beside the
+entropy coder in the south, so their loop crosses the history; it meets the
+clock. The output path runs from the rate buffer through the output muxer,
+the link FIFO and the output stage straight up to the pins on the notch edge,
+with no turn round the notch corner. The input formatter sits east, far from
+the input pins (see What is open).
 
 ## Status
 
