@@ -136,3 +136,14 @@ The scan shift through the ECO's routed netlist, its final checks (gating
 
 Not run in r10: the release runs of the sign-off command, which compare the
 figures with the record that this run wrote.
+
+Release run of leech_dsc
+------------------------
+
+After r10, ``signoff run signoff/leech_dsc.toml --release`` ran on the same
+build, with the record that r10 wrote (55 minutes)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS leech_dsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run of leech_dsc_eco was not run.

@@ -32,10 +32,13 @@ the input pins (see What is open).
 Release 1.0 is not made yet. The block `leech_dsc` is signed off: `make
 signoff` on a clean checkout of commit 95d2951 (run r10) ended with `SIGNOFF
 PASS leech_dsc: 28 passed`, and the project's checks of the routed block
-passed. The kit-update level `leech_dsc_eco` is signed off by the same run: `SIGNOFF PASS leech_dsc_eco: 29 passed`, with its own checks passing (no banned cell, macros and power grid equal to the frozen layout, SLVT 11.6%). The release runs of the sign-off command (`signoff run
---release` on both configurations), which compare every figure with the record
-that r10 wrote to `runs/signoff.csv`, have not been run: each takes about 50
-minutes, and they did not fit into the session that closed the design.
+passed. The kit-update level `leech_dsc_eco` is signed off by the same run
+(`SIGNOFF PASS leech_dsc_eco: 29 passed`), and its own checks pass (no banned
+cell, macros and power grid equal to the frozen layout, SLVT 11.6%). After
+r10 recorded its figures, `signoff run signoff/leech_dsc.toml --release` on
+the same build passed (`SIGNOFF PASS leech_dsc: 29 passed`, record 17 of 17,
+55 minutes). The release run of `leech_dsc_eco` has not been run, so the
+release is not declared.
 
 Two levels are signed off. `leech_dsc` is the block as closed on the kit as
 first released. `leech_dsc_eco` is the same layout after the kit update, made
@@ -78,7 +81,7 @@ on-chip variation, setup at SS and hold at FF.
 
 ## What is open
 
-- The release runs (`signoff run --release`) of both levels, and with them
+- The release run (`signoff run --release`) of `leech_dsc_eco`, and with it
   release 1.0.
 - The rtl check proves 42,809 of 43,937 compare points; the other 1,128 (the
   color history's `best_index`) rest on 64 random runs of 20,000 cycles.
