@@ -60,7 +60,8 @@ views: layout
 	$(MAKE) -C flow views NUM_CORES=$(JOBS)
 	$(MAKE) kit-update eco
 	$(MAKE) -C flow views NUM_CORES=$(JOBS) RESULTS=$(abspath build/eco/results/asap7/leech_dsc/eco) \
-	  VIEWS=$(abspath build/eco/views) VIEW_LOGS=$(abspath build/eco/logs/views)
+	  VIEWS=$(abspath build/eco/views) VIEW_LOGS=$(abspath build/eco/logs/views) \
+	  VIEW_RCX_RULES=$(abspath build/kit_update/rcx_patterns.rules)
 
 check-floorplan: place
 	$(MAKE) -C flow check

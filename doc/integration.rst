@@ -249,13 +249,23 @@ leech_dsc_tt.lib        timing model ``leech_dsc_tt``, TT, 0.70 V, 25 C
 leech_dsc_ff.lib        timing model ``leech_dsc_ff``, FF, 0.77 V, 0 C
 leech_dsc.v             netlist without tap, decap and filler cells
 leech_dsc.pwr.v         netlist of every cell with its supply pins, for LVS
-leech_dsc.spef          parasitics from the flow's extraction
+leech_dsc_ss.spef       parasitics for SS, extracted in the SS session
+leech_dsc_tt.spef       parasitics for TT, extracted in the TT session
+leech_dsc_ff.spef       parasitics for FF, extracted in the FF session
 leech_dsc_func.sdc      constraints of the functional mode
 leech_dsc_shift.sdc     constraints of scan shift
 ======================  =======================================================
 
 Each timing model comes from a session of its own corner with the clocks
-propagated, so every arc holds the block's clock insertion delay. The models
+propagated, so every arc holds the block's clock insertion delay. The same
+session extracts that corner's SPEF from the routed wires and times the model
+on it. ASAP7 has one set of extraction rules for every corner, so the three
+SPEF files of the block hold the same wire values, and those of the ECO are
+extracted with the kit update's scaled rules. A fast model written in a session
+with the slow corner loaded would carry the slow clock-to-output delays and
+hide hold misses at the top. ``make views`` therefore checks that the
+clock-to-output delay of every output falls from SS to TT to FF, and that the
+check refuses a fast model copied from the slow one. The models
 leave out the port delays, loads and derates, the board's driving cell and
 every exception with ``-to`` or ``-through``. ``scan_en`` and ``test_mode``
 have no arcs, so the models cover the functional mode only. The SDC files are

@@ -35,12 +35,15 @@ VIEW_LOGS ?= $(WORK_HOME)/logs/asap7/leech_dsc/base
 # the models are written without the board's driving cell, which belongs to the top's timing. it names an RVT
 # buffer that the sessions don't load, and a driving cell at the clock port can enter every arc of a model.
 VIEW_SDC = $(WORK_HOME)/objects/asap7/leech_dsc/base/views_func.sdc
+# extraction rules of the views: the kit's, unless the kit update's scaled ones are given
+VIEW_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 view_session = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDC) \
+  VIEW_RCX_RULES=$(VIEW_RCX_RULES) \
   VIEW_CORNER=$(1) $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) views.tcl \
   > $(VIEW_LOGS)/views_$(or $(1),lef).log 2>&1 || (tail -20 $(VIEW_LOGS)/views_$(or $(1),lef).log; exit 1)
 
 .PHONY: views
-views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS) $(VIEW_LOGS) $(dir $(VIEW_SDC))
 	sed '/^[[:space:]]*set_driving_cell/d' ../constraints/func.sdc > $(VIEW_SDC)
 	$(call view_session,ss)
@@ -48,9 +51,11 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds
 	$(call view_session,ff)
 	$(call view_session,)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/leech_dsc.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/leech_dsc.spef
+	rm -f $(VIEWS)/leech_dsc.spef
 	cp ../constraints/func.sdc $(VIEWS)/leech_dsc_func.sdc
 	cp ../constraints/shift.sdc $(VIEWS)/leech_dsc_shift.sdc
+	python3 ../scripts/check_views.py $(VIEWS)
+	sh ../tests/views/run_bad_input.sh $(VIEWS)
 
 clean:
 	rm -rf $(WORK_HOME)

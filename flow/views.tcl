@@ -32,7 +32,12 @@ if { $corner ne "" } {
   # timing model
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  read_spef $results/6_final.spef
+  # this corner's parasitics, extracted here from the routed wires with the rules given for the design
+  # (the kit's, or the kit update's scaled ones), written for the top and read back for the model
+  define_process_corner -ext_model_index 0 $tag
+  extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+  write_spef $views/leech_dsc_$corner.spef
+  read_spef $views/leech_dsc_$corner.spef
   write_timing_model -library_name leech_dsc_$corner $views/leech_dsc_$corner.lib
 } else {
   # netlists
