@@ -132,7 +132,7 @@ link FIFO learns of the other side's reset through a synchronizer, and clears
 its pointer only then. The two resets may come in either order, overlapping or
 not, as a chip-wide reset does. The FIFO then runs one clearing round for both
 and takes words again within 18 or 19 ``link_clk`` cycles (45.0 or 47.5 ns),
-counted from the second edge of each domain's clock after its reset pin rises,
+counted from the third edge of each domain's clock after its reset pin rises,
 whichever is later. A further reset before the restart begins a new round,
 which the bound does not cover. After a core reset, a word written before it
 can still leave at the first three ``link_clk`` edges after the FIFO sees it.

@@ -245,7 +245,8 @@ Link FIFO restart
 The link FIFO has restarted when both of its sides are open again, so that
 the core side can write a word and the link side can read one. The bounds
 count from the last edge at which the FIFO sees a reset asserted, which is the
-second edge of that domain's clock after its reset pin rises. They hold at the
+third edge of that domain's clock after its reset pin rises (two edges for the
+reset synchronizer and one for the FIFO's own reset register). They hold at the
 nominal clocks for any phase between them, with every synchronized bit free to
 resolve one cycle late, for one reset of each domain, of any length, applied
 to a running FIFO.

@@ -392,7 +392,13 @@ Budgets count from the mean arrival of the clock at the block's registers.
 
 Each reset is asserted asynchronously and released through its own two-stage
 reset synchronizer, which ``test_mode`` bypasses. Logic behind a synchronizer
-uses synchronous reset.
+uses synchronous reset. A synchronizer's output falls as soon as its reset
+pin does, so the registers behind it can see the assertion at different
+edges. This is harmless where the next edge clears them all, but the link
+FIFO keeps state across a reset of one side. Its two sides therefore take
+their resets through one more register each, and every register of a side
+sees the assertion and the release at the same edge, one edge after the rest
+of its domain.
 
 A core reset clears all core state, sets ``in_ready`` low from the edge at
 which ``rst_n`` is seen low (a word offered in that cycle is not taken), clears

@@ -41,6 +41,17 @@ module leech_dsc #(
     .rst_n_out (rst_link_n)
   );
 
+  // the link FIFO holds the only state that outlives a reset of one domain. Its resets pass one more
+  // register, so that an asynchronous assertion reaches every register of a side at the same edge.
+  reg rst_fifo_core_n;
+  reg rst_fifo_link_n;
+
+  always @(posedge clk)
+    rst_fifo_core_n <= rst_core_n;
+
+  always @(posedge link_clk)
+    rst_fifo_link_n <= rst_link_n;
+
   // scan chains are stitched after placement
   assign scan_out = 8'd0;
 
@@ -200,12 +211,12 @@ module leech_dsc #(
 
   link_fifo u_link_fifo (
     .clk        (clk),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_fifo_core_n),
     .wr_valid   (wr_valid),
     .wr_data    (wr_data),
     .wr_ready   (wr_ready),
     .link_clk   (link_clk),
-    .link_rst_n (rst_link_n),
+    .link_rst_n (rst_fifo_link_n),
     .rd_valid   (rd_valid),
     .rd_data    (rd_data),
     .rd_take    (rd_take),

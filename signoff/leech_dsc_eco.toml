@@ -83,7 +83,7 @@ reason = "FIFO words, read only at entries that the synchronized write pointer h
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "link_rst_n"]
-reason = "asynchronous assertion: a reset synchronizer's output falls at once and the registers behind it take it as a synchronous reset; a register that samples the fall late is cleared at the next edge, because the output stays low until two edges after the reset ends"
+reason = "asynchronous assertion: a reset synchronizer's output falls at once and the registers behind it take it as a synchronous reset; registers that sample the fall at different edges are all cleared at the next edge, because the output stays low until two edges after the reset ends; the link FIFO, whose state outlives a reset of one side, takes each reset through one register of its own, so all its registers see it at one edge (tests/reset)"
 
 # shift mode: the functional ports keep their functional budgets, the scan ports get the tester's
 [[timing.port]]
