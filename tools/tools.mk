@@ -94,3 +94,28 @@ export CTS_TOOL_ARGS = -max_skew 60 -max_slew 60
 # the layout flow runs the stock OpenROAD flow scripts on the router, which takes OpenROAD's commands
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(1) $(2)
+
+# the routed layout against the RTL, as for the placed one. the final netlist also holds the clock tree, the
+# hold buffers and the resized cells, and after the kit update the swapped ones. the bad input turns one XOR2
+# of the final netlist into an XNOR2, which the checker must find different.
+FINAL_EQUIV_DIR ?= $(CHECKS_DIR)/equiv_final
+
+# $(call final_equiv_job,FOLDER,NETLIST_EDIT) writes the reference, the final netlist and the job into FOLDER
+final_equiv_job = rm -rf $(1) && mkdir -p $(1)/in && cp -r $(EQUIV_DIR)/in/stages $(1)/in/ && \
+  $(SYNTH_EXE) ref --top leech_dsc $(addprefix --lib ,$(SS_LIBERTY)) --remove-port scan_out \
+    --findings $(1)/in/reference_noscan.findings -o $(1)/in/reference_noscan.v $(RTL_FILES) > $(1)/reference.log 2>&1 && \
+  PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(FINAL_DEF) PLACED_NETLIST=$(1)/in/placed.v \
+    $(PNR_EXE) -exit -no_init tools/placed_netlist.tcl > $(1)/final_netlist.log 2>&1 && \
+  $(2) \
+  $(call equiv_job,tools/eqcheck/placed.yaml,$(1)/placed.yaml,$(1)/in/reference_noscan.findings,$(PLACED_LIBERTY))
+
+.PHONY: equiv-final equiv-final-bad
+equiv-final: $(SYNTH_NETLIST) $(FINAL_DEF)
+	$(call final_equiv_job,$(FINAL_EQUIV_DIR),)
+	cd $$(realpath $(FINAL_EQUIV_DIR)) && { $(EQUIV_EXE) --config placed.yaml > run.log 2>&1; \
+	  python3 $(CURDIR)/tools/equiv_verdict.py placed.json $$? equivalent; }
+
+equiv-final-bad: $(SYNTH_NETLIST) $(FINAL_DEF)
+	$(call final_equiv_job,$(FINAL_EQUIV_DIR)_bad,python3 tools/equiv_mutate.py $(FINAL_EQUIV_DIR)_bad/in/placed.v &&)
+	cd $$(realpath $(FINAL_EQUIV_DIR)_bad) && { $(EQUIV_EXE) --config placed.yaml > run.log 2>&1; \
+	  python3 $(CURDIR)/tools/equiv_verdict.py placed.json $$? different; }
