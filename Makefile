@@ -97,11 +97,12 @@ ECO_FINAL = build/eco/results/6_final
 
 signoff: layout
 	$(SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) scan-shift-final final-checks xcheck hold-report shift-crossing shift-crossing-bad || status=1; \
+	  $(MAKE) scan-shift-final final-checks xcheck hold-report shift-crossing shift-crossing-bad equiv-final \
+	    equiv-final-bad || status=1; \
 	  $(MAKE) kit-update kit-check eco || exit 1; \
 	  $(SIGNOFF_ECO) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) eco-checks eco-checks-bad || status=1; \
-	  $(MAKE) scan-shift-final final-checks shift-crossing CHECKS_DIR=$(ECO_CHECKS_DIR) FINAL_DEF=$(ECO_FINAL).def \
+	  $(MAKE) scan-shift-final final-checks shift-crossing equiv-final CHECKS_DIR=$(ECO_CHECKS_DIR) FINAL_DEF=$(ECO_FINAL).def \
 	    FINAL_ODB=$(ECO_FINAL).odb || status=1; \
 	  exit $$status
 
