@@ -39,6 +39,14 @@ module fifo_check (
   (* keep *) wire       wr_open_probe;
   (* keep *) wire [4:0] wr_view_slip_probe;
   (* keep *) wire [4:0] rd_view_slip_probe;
+  (* keep *) wire [4:0] wr_gray_probe;
+  (* keep *) wire [4:0] rd_gray_probe;
+  (* keep *) wire [4:0] wr_view_first_probe;
+  (* keep *) wire [4:0] wr_view_late_probe;
+  (* keep *) wire [4:0] wr_view_probe;
+  (* keep *) wire [4:0] rd_view_first_probe;
+  (* keep *) wire [4:0] rd_view_late_probe;
+  (* keep *) wire [4:0] rd_view_probe;
 
 `ifdef NOMINAL_CLOCKS
   // clk rises every second step and link_clk every fourth, at a phase of its own, so a step is 0.625 ns
@@ -199,15 +207,118 @@ module fifo_check (
       assert (!held);
   end
 
+  // The properties below make the two above inductive, and are proven with them. A late bit resolves to the
+  // value its source had one edge earlier, so each stage of a copy is tracked through the pointer values at
+  // the last three edges of the reading clock, restarted by the pointer's clear.
+  function [4:0] gray(input [4:0] value);
+    gray = value ^ {1'b0, value[4:1]};
+  endfunction
+
+  reg [4:0] wr_sample_1 = 5'd0;
+  reg [4:0] wr_sample_2 = 5'd0;
+  reg [4:0] wr_sample_3 = 5'd0;
+  reg [4:0] rd_sample_1 = 5'd0;
+  reg [4:0] rd_sample_2 = 5'd0;
+  reg [4:0] rd_sample_3 = 5'd0;
+
+  always @($global_clock) begin
+    if (wr_clears) begin
+      wr_sample_1 <= 5'd0;
+      wr_sample_2 <= 5'd0;
+      wr_sample_3 <= 5'd0;
+    end else if (link_clk) begin
+      wr_sample_1 <= wr_ptr_probe;
+      wr_sample_2 <= wr_sample_1;
+      wr_sample_3 <= wr_sample_2;
+    end
+
+    if (rd_clears) begin
+      rd_sample_1 <= 5'd0;
+      rd_sample_2 <= 5'd0;
+      rd_sample_3 <= 5'd0;
+    end else if (clk) begin
+      rd_sample_1 <= rd_ptr_probe;
+      rd_sample_2 <= rd_sample_1;
+      rd_sample_3 <= rd_sample_2;
+    end
+  end
+
+  // distances along the pointer sequence
+  wire       same_clear = !wr_never && !rd_never && wr_fresh == rd_fresh;
+  wire [4:0] fill = wr_ptr_probe - rd_ptr_probe;
+  wire [3:0] entry_offset = entry - rd_ptr_probe[3:0];
+  wire [4:0] wr_lead_3 = wr_sample_3 - rd_ptr_probe;
+  wire [4:0] wr_lead_2 = wr_sample_2 - rd_ptr_probe;
+  wire [4:0] wr_lead_1 = wr_sample_1 - rd_ptr_probe;
+  wire [4:0] rd_lead_2 = rd_sample_2 - rd_sample_3;
+  wire [4:0] rd_lead_1 = rd_sample_1 - rd_sample_3;
+  wire [4:0] rd_lead_0 = rd_ptr_probe - rd_sample_3;
+  wire [4:0] wr_lead_0 = wr_ptr_probe - rd_sample_3;
+
+  always @* begin
+    // flags of the harness
+    if (wr_never)
+      assert (!wr_fresh && !wr_view_meta);
+    if (rd_never)
+      assert (!rd_fresh && !rd_view_meta);
+    if (wr_view_seen)
+      assert (wr_view_meta);
+    if (rd_view_seen)
+      assert (rd_view_meta);
+
+    // pointers
+    if (!wr_never)
+      assert (wr_gray_probe == gray(wr_ptr_probe));
+    if (!rd_never)
+      assert (rd_gray_probe == gray(rd_ptr_probe));
+    if (wr_fresh)
+      assert (wr_ptr_probe == 5'd0 && wr_sample_1 == 5'd0 && wr_sample_2 == 5'd0 && wr_sample_3 == 5'd0);
+    if (rd_fresh)
+      assert (rd_ptr_probe == 5'd0 && rd_sample_1 == 5'd0 && rd_sample_2 == 5'd0 && rd_sample_3 == 5'd0);
+
+    // These properties do not rule out a push at the edge where the read side clears. Its word would then be
+    // held until the write side clears too, and no pointer moves before that.
+    if (held)
+      assert ((same_clear && rd_view_seen) ||
+              (rd_fresh && !wr_fresh && entry == wr_ptr_probe[3:0] - 4'd1));
+
+    // order of the pointers and their copies
+    if (same_clear) begin
+      assert (fill <= 5'd16);
+      assert (held == ({1'b0, entry_offset} < fill));
+      assert (wr_lead_3 <= wr_lead_2 && wr_lead_2 <= wr_lead_1 && wr_lead_1 <= fill);
+      assert (rd_lead_2 <= rd_lead_1 && rd_lead_1 <= rd_lead_0 && rd_lead_0 <= wr_lead_0 &&
+              wr_lead_0 <= 5'd16);
+    end
+
+    // each bit of a first stage holds the latest sample, or the one before if it is late
+    if (wr_view_meta)
+      assert (wr_view_first_probe == ((wr_view_late_probe & gray(wr_sample_2)) |
+                                      (~wr_view_late_probe & gray(wr_sample_1))) &&
+              !(wr_view_late_probe & ~(gray(wr_sample_1) ^ gray(wr_sample_2))));
+    if (rd_view_meta)
+      assert (rd_view_first_probe == ((rd_view_late_probe & gray(rd_sample_2)) |
+                                      (~rd_view_late_probe & gray(rd_sample_1))) &&
+              !(rd_view_late_probe & ~(gray(rd_sample_1) ^ gray(rd_sample_2))));
+
+    // each bit of a copy holds one of the two samples before
+    if (wr_view_seen)
+      assert (!((wr_view_probe ^ gray(wr_sample_2)) & (wr_view_probe ^ gray(wr_sample_3))));
+    if (rd_view_seen)
+      assert (!((rd_view_probe ^ gray(rd_sample_2)) & (rd_view_probe ^ gray(rd_sample_3))));
+  end
+
 `endif
 
-  // the handshake's own checks, proven on their own in the handshake task, narrow the search elsewhere
+  // the handshake's own checks, proven on their own in the handshake task, narrow the search in the words
+  // task. The restart task needs none of them.
 `ifdef HANDSHAKE
 `define CHECK assert
 `else
 `define CHECK assume
 `endif
 
+`ifndef NOMINAL_CLOCKS
   always @* begin
     // no transfer while one side has cleared its pointer and the other has not, or while a side still
     // compares against the other's pointer from before its clear
@@ -236,6 +347,7 @@ module fifo_check (
     if (!link_rst_n)
       `CHECK (!rd_valid);
   end
+`endif
 
 `ifdef NOMINAL_CLOCKS
   // restart. From a running FIFO, each domain is reset at most once before both sides are open again, for
