@@ -7,6 +7,7 @@ include eco/kit.mk
 include eco/eco.mk
 include tests/mutants/mutants.mk
 include tests/fifo/fifo.mk
+include tests/reset/reset.mk
 
 SIGNOFF = signoff run signoff/leech_dsc.toml
 JOBS ?= 4
@@ -86,7 +87,7 @@ early: place
 
 # what CI runs at every landing
 ci: signoff-function xcheck xcheck-bad fifo-formal fifo-formal-bad mutant-proofs mutant-proofs-bad kit-update kit-check kit-check-bad place equiv-placed early check-floorplan \
-  scan-shift scan-shift-bad
+  scan-shift scan-shift-bad reset-formal reset-formal-bad
 
 # the whole sign-off of the routed block and the project's own checks of it, then the kit-update ECO built on
 # that block, its sign-off and its checks; a failure of any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
