@@ -134,10 +134,18 @@ runs on a bad input, which it must refuse.
 ==============================  ==============================================  ==========================================
 target                          passes when                                     bad input
 ==============================  ==============================================  ==========================================
-``make fifo-formal``            the state search of the link FIFO proves the    the FIFO of the frozen RTL (cb83fee), on
-                                reset handshake and finds no stale read or      which the handshake fails at step 22
-                                late restart within its bounds
-                                (``tests/fifo/README.rst``)
+``make fifo-formal``            the link FIFO's reset handshake, its words      the FIFO of the frozen RTL (cb83fee), on
+                                (no stale or repeated read, no unread word      which the handshake fails
+                                overwritten) and its restart bounds are
+                                proved (``tests/fifo/README.rst``)
+``make reset-formal``           the reset synchronizer is proved, the FIFO      three broken synchronizers, a FIFO that
+                                keeps its handshake when its always blocks      fails only with split sampling, and three
+                                sample a reset at different edges, and each     copies of the top with the FIFO's resets
+                                FIFO reset comes from one register of its       wired otherwise
+                                side (``tests/reset/README.rst``)
+``make equiv-final``            the routed netlist, of the block or the ECO,    the block's final netlist with the
+                                is proved equal to the RTL with ``scan_en``     ``out_valid`` driver made an inverter
+                                low (``tools/README.rst``)
 ``make mutant-proofs``          the two proofs behind the equivalent            the mutated hold path, no spacing
                                 ``kept_b[22]`` mutant pass                      assumption, and an input formatter whose
                                 (``tests/mutants/README.rst``)                  phase is held
@@ -152,6 +160,12 @@ target                          passes when                                     
                                 macros and power grid equal the frozen          macro, a removed strap, SLVT over 25%, a
                                 layout's, and SLVT is at most 25%               cut DEF
 ==============================  ==============================================  ==========================================
+
+``make views`` ends with a check of the hand-off views of each design: every
+file is there, the three SPEF files hold the same nets, and the clock-to-output
+delay of every output falls from SS to TT to FF, which a fast model written
+with the slow corner loaded would not show. It refuses a fast model copied
+from the slow one and a missing SPEF.
 
 ``make hold-report`` is a report rather than a check: it classes the hold
 buffers of the routed block by endpoint, path and clock pair, and fails only
