@@ -6,6 +6,8 @@ ECO_THREADS ?= 6
 ECO_SETUP_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 10
 ECO_EXTRACTED_HOLD_MARGIN ?= 0
+ECO_SLEW_MARGIN ?= 20
+ECO_CAP_MARGIN ?= 20
 ECO_SLVT_MAX_PCT ?= 25
 ECO_ESTIMATE_REPAIR ?= 0
 
@@ -29,7 +31,8 @@ eco_env = SLOW_LIB_FILES="$(call eco_flow_variable,SLOW_LIB_FILES)" \
   FAST_LIB_FILES="$(call eco_flow_variable,FAST_LIB_FILES)" FILL_CELLS="$(call eco_flow_variable,FILL_CELLS)" \
   FLOW_DONT_USE='$(or $(FLOW_DONT_USE),$(error no DONT_USE_CELLS in flow/Makefile))' \
   LAYER_PARASITICS_FILE=$(ECO_KIT_DIR)/layer_rc.tcl ECO_DONT_USE_FILE=$(ECO_KIT_DIR)/dont_use.txt \
-  ECO_SDC=constraints/func.sdc ECO_DIR=$(ECO_DIR) ECO_SPEF= ECO_RCX_RULES= ECO_START_CELLS= ECO_TIMING_ONLY=0
+  ECO_SDC=constraints/func.sdc ECO_DIR=$(ECO_DIR) ECO_SPEF= ECO_RCX_RULES= ECO_START_CELLS= ECO_TIMING_ONLY=0 \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
 
 # $(call eco_run,STEP,SCRIPT,SETTINGS) runs one script in the router, and keeps its log, run time and peak memory
 eco_run = echo "eco: $(1)" && mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && \

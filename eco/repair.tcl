@@ -43,7 +43,10 @@ global_route -start_incremental
 # repairs, as the flow's after the clock tree, with the kit's bars in force and no threshold swaps.
 # setup repair only sizes cells up, buffers, clones and swaps like pins, so the logic stays as frozen and no
 # cell shrinks on a path that meets (on estimates, downsizing took the resized cells from 4,600 to 10,900).
-repair_design
+# slew and capacitance are repaired with a margin, because a new buffer's net is judged on an estimate: in
+# r13 the buffer that this step put on the net of match_copy[35] and [155] drove 31 fF of routed wire, and
+# its slew read 351 ps extracted against the limit of 320
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 if { [worst_slack -max -corner slow] < $::env(ECO_SETUP_MARGIN) } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_vt_swap \
     -sequence unbuffer,sizeup,swap,buffer,clone,split
