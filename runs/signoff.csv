@@ -1,31 +1,31 @@
 name,figure,value
 leech_dsc,bench_cycles,15848
 leech_dsc,bench_pixels_per_kcycle,3000
-leech_dsc,cell_area_um2,15666.8
+leech_dsc,cell_area_um2,16049.5
 leech_dsc,core_area_um2,52359.7
 leech_dsc,die_area_um2,54410.2
 leech_dsc,excepted_endpoints,610
 leech_dsc,exceptions,18
-leech_dsc,hold_slack_ns,0.011002
+leech_dsc,hold_slack_ns,0.008755
 leech_dsc,max_delays_ns,3.75
 leech_dsc,period_ns,1.25
-leech_dsc,power_mw,86.0574
-leech_dsc,setup_slack_ns,0.054647
-leech_dsc,synth_cells,95110
-leech_dsc,timed_endpoints,60553
-leech_dsc,wire_length_um,1.10004e+06
+leech_dsc,power_mw,86.077
+leech_dsc,setup_slack_ns,0.054719
+leech_dsc,synth_cells,95040
+leech_dsc,timed_endpoints,60597
+leech_dsc,wire_length_um,1.10208e+06
 leech_dsc_eco,bench_cycles,15848
 leech_dsc_eco,bench_pixels_per_kcycle,3000
-leech_dsc_eco,cell_area_um2,15889.4
+leech_dsc_eco,cell_area_um2,16194.7
 leech_dsc_eco,core_area_um2,52359.7
 leech_dsc_eco,die_area_um2,54410.2
 leech_dsc_eco,excepted_endpoints,610
 leech_dsc_eco,exceptions,18
-leech_dsc_eco,hold_slack_ns,0.011105
+leech_dsc_eco,hold_slack_ns,0.008302
 leech_dsc_eco,max_delays_ns,3.75
 leech_dsc_eco,period_ns,1.25
-leech_dsc_eco,power_mw,86.8198
-leech_dsc_eco,setup_slack_ns,0.034192
-leech_dsc_eco,synth_cells,95110
-leech_dsc_eco,timed_endpoints,60553
-leech_dsc_eco,wire_length_um,1.10103e+06
+leech_dsc_eco,power_mw,86.6979
+leech_dsc_eco,setup_slack_ns,0.026816
+leech_dsc_eco,synth_cells,95040
+leech_dsc_eco,timed_endpoints,60597
+leech_dsc_eco,wire_length_um,1.10311e+06
