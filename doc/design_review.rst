@@ -109,8 +109,8 @@ Findings of the first review
      - A 30 ps margin is less than the kit update's cost (about 16 ps for an
        SLVT flop and 2.6% of path delay for wire capacitance).
      - The first closure keeps 40 ps, flops in LVT and SLVT at 15% or less.
-     - Run r10: sign-off setup +54.6 ps at SS and SLVT 11.6% of the cells at
-       the closure; the kit-update ECO on that layout signed off at +34.2 ps
+     - Run r13: sign-off setup +54.7 ps at SS and SLVT 11.9% of the cells at
+       the closure; the kit-update ECO on that layout signed off at +26.8 ps
        (Kit update: timing cost).
    * - R12
      - minor

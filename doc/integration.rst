@@ -4,13 +4,12 @@ Leech-DSC integration notes
 Leech-DSC is delivered to the SoC as the hard block ``leech_dsc``, built in
 ASAP7 with one slice engine and 11 ``fakeram_256x64`` SRAM macros. Its outline
 is an L whose notch at the northeast corner holds the HDMI link-layer
-controller. The block is signed off. Run r10, ``make signoff`` on a clean
-checkout of commit 95d2951, ended with ``SIGNOFF PASS leech_dsc: 28 passed``,
+controller. The block is signed off. Run r13, ``make signoff`` on a clean
+checkout of commit 7e664c4, ended with ``SIGNOFF PASS leech_dsc: 28 passed``,
 and the project's checks of the routed block passed. The throughput goal is
 met (3,000 source pixels a kilocycle against at least 2,970). Every figure
-below is from run r10. The views in ``build/flow/views`` come from the same
-commit built in the working tree, with the routed DEF, netlist and parasitics
-of run r10. A second block, ``leech_dsc_eco``, is the same layout brought to
+below is from run r13 (``runs/r13_release.rst``). ``make views`` writes the
+views from the routed database of that build. A second block, ``leech_dsc_eco``, is the same layout brought to
 the updated kit (see `Kit-update ECO`_).
 
 Outline
@@ -82,11 +81,11 @@ x = 6.56 + 21.6 k um (k = 0 to 13). The eight pairs west of the notch run from
 y = 2.151 to 183.069 um, and the six pairs from x = 176.16 um on end at
 y = 102.68 um, 1 um below the notch edge. The top must feed every strap.
 
-Sign-off found a static drop of 0.865% (6.05 mV) on VDD and 0.908% (6.36 mV) on
-VSS, against a limit of 3%, both worst among the predictor's clock gates and
-clock buffers near (82, 153). The analysis assumes an ideal supply at all 14
+Sign-off found a static drop of 0.848% (5.94 mV) on VDD and 0.781% (5.46 mV) on
+VSS, against a limit of 3%, worst at the line-buffer macros lb2 (60, 162) and
+lb7 (60, 23). The analysis assumes an ideal supply at all 14
 strap shapes of each net, so the drop in the top's grid adds to it. The
-currents come from the workload's activity at TT (86.06 mW, 58.2 mW of it in
+currents come from the workload's activity at TT (86.08 mW, 58.2 mW of it in
 the macros at 3 mW each plus their Liberty figures), so the figure is an
 estimate wherever the SRAMs' real current matters.
 
@@ -104,19 +103,19 @@ project's final checks, which count the SRAM clock pins among the registers of
 ==========  ======  ===================  ====================  ==========
 clock       corner  mean insertion (ps)  range over registers  skew (ps)
 ==========  ======  ===================  ====================  ==========
-clk         SS      313.1                292.5 to 337.8        45.3
-clk         TT      235.5
-clk         FF      191.7                176.2 to 211.0        34.8
-link_clk    SS      95.8                 94.7 to 99.1          4.4
-link_clk    TT      68.8
-link_clk    FF      53.6                 52.5 to 56.4          3.9
+clk         SS      301.5                282.8 to 333.6        50.8
+clk         TT      226.4
+clk         FF      183.7                170.4 to 210.2        39.7
+link_clk    SS      151.5                147.0 to 153.7        6.7
+link_clk    TT      108.3
+link_clk    FF      84.2                 81.2 to 87.0          5.9
 ==========  ======  ===================  ====================  ==========
 
-Sign-off measured 42.6 ps of slew at the register clock pins (TT). At every
-corner the port registers of ``clk`` lie within 14.5 ps of their mean, and
-those of ``link_clk`` within 2.3 ps. The block meets both clocks at every
-corner after extraction with 5% on-chip variation, with +54.6 ps of setup at
-SS and +11.0 ps of hold at FF.
+Sign-off measured 47.9 ps of slew at the register clock pins (TT). At every
+corner the port registers of ``clk`` lie within 24.7 ps of their mean, and
+those of ``link_clk`` within 3.7 ps. The block meets both clocks at every
+corner after extraction with 5% on-chip variation, with +54.7 ps of setup at
+SS and +8.8 ps of hold at FF.
 
 Resets
 ------
@@ -139,8 +138,11 @@ can still leave at the first three ``link_clk`` edges after the FIFO sees it.
 
 The reset race of the frozen RTL is fixed at commit 95d2951, where the
 pointer-clear acknowledges lost their reset. A search of the FIFO's states,
-with every synchronized bit free to resolve a cycle late, proves the handshake
-(Link FIFO reset check).
+with every synchronized bit free to resolve a cycle late, proves the handshake,
+the words and the restart bounds (Link FIFO reset check). Commit 7a47f18 fixes
+a second fault, in which two registers of one side took an asynchronous reset
+assertion at different edges and rewrote an unread word: each side's reset
+now passes one register of its own before the FIFO (Reset checks).
 
 Each reset is bounded from its pin to its synchronizer by one period of its
 own clock (1,250 ps for ``rst_n``, 2,500 ps for ``link_rst_n``), with no hold
@@ -200,21 +202,21 @@ the port delays against the clock and add the mean insertion delay itself.
 Scan
 ----
 
-The block has 14,322 scan flops in 8 chains, each from ``scan_in[i]`` to
+The block has 14,324 scan flops in 8 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. The scan flops have QN only, so data inverts at each flop.
-Run r10 traced and flushed every chain of its routed netlist (Verification
+Run r13 traced and flushed every chain of its routed netlist (Verification
 checks, section Scan shift test).
 
 ==================  =========  ==============  ===============
 chains              flops      polarity        lockup latches
 ==================  =========  ==============  ===============
-0, 1, 4, 5, 6       1,790      non-inverting   none
+0, 4, 6             1,790      non-inverting   none
 2                   1,790      non-inverting   2
-3, 7                1,791      inverting       none
+1, 3, 5, 7          1,791      inverting       none
 ==================  =========  ==============  ===============
 
 Every chain starts and ends on a ``clk`` flop, so the scan ports are timed
-against ``clk``. Chain 2 holds the 165 ``link_clk`` flops as one block, which
+against ``clk``. Chain 2 holds the ``link_clk`` flops as one block, which
 it enters through a ``DLLx1`` lockup latch clocked by the ``clk`` flop before
 it and leaves through a second latch clocked by the last ``link_clk`` flop.
 Each latch is transparent on the low phase of its clock. The four flops of the
@@ -228,9 +230,9 @@ functional mode ``scan_en`` and ``test_mode`` must be low. The shift
 constraints time the two clocks as synchronous, so the chain's steps into and
 out of each lockup latch keep their setup and hold checks. The functional
 crossing paths end at data pins, which ``scan_en`` deselects, and keep their
-bound of 1,250 ps. Run r10 gave +925.3 ps of setup at SS and +11.0 ps of hold
+bound of 1,250 ps. Run r13 gave +950.0 ps of setup at SS and +8.8 ps of hold
 at FF in shift. The project's own check of the steps through the lockup
-latches read a worst hold of +23.5 ps at FF and at least 4,629 ps of setup.
+latches read a worst hold of +21.6 ps at FF and at least 4,674 ps of setup.
 The shift SDC of the views holds these constraints.
 
 Hand-off views
@@ -312,18 +314,23 @@ These points stay open for integration:
   reports every path that touches a macro as an estimate. No port arc of the
   models passes through a macro. The macros' power, and so the drop figure,
   is an estimate too.
-- Equivalence with the RTL. The rtl check proves all but 1,128 of 43,937
-  compare points, which rest on 64 random runs of 20,000 cycles. Both
-  equivalence checks compare only with ``scan_en`` and ``test_mode`` low.
-- Link FIFO bounds. The handshake is proved, but the properties of the words
-  and the restart bounds come from a bounded search (30 and 160 steps). The
-  restart bounds cover one reset of each domain at the nominal clocks.
+- Equivalence with the RTL. The sign-off command's rtl check proves all but
+  about 1,100 of some 44,000 compare points, which rest on random runs. The
+  project's own check (``make equiv-final``) proves the whole routed netlist
+  of each level equal to the RTL at its ports and macro pins. Both compare
+  only with ``scan_en`` and ``test_mode`` low.
+- Link FIFO bounds. The handshake, the words and the restart bounds are
+  proved, the restart bounds for one reset of each domain at the nominal
+  clocks with a fixed phase between them.
 - Asynchronous reset assertion. Its crossing entry (scheme "other") is taken
-  by the sign-off command on its written reason and is not verified.
-- Release runs. ``signoff run --release`` was not run on either block.
+  by the sign-off command on its written reason. The project's reset checks
+  prove the synchronizers and the way the FIFO's resets are driven. That the
+  other registers of a domain, which can take the assertion an edge apart,
+  are all cleared at the next edge rests on the synchronizer's proof and is
+  not modelled further.
 - Input placement. The input formatter sits about 210 um east of the input
   pins, because it also forwards each frame's PPS words to the output muxer,
   so each input net crosses much of the block. Timing is met.
 - Views at the top. Neither set has been tried in a top-level design.
 
-Run r10 left 2 of 30 mutants, one argued unreachable and one proved equivalent.
+Run r13 left 2 of 30 mutants, one argued unreachable and one proved equivalent.

@@ -15,16 +15,18 @@ instance was an ``xp5`` gate:
 ==========================  =========  =========================
 banned master               instances  swapped for
 ==========================  =========  =========================
-XOR2xp5_ASAP7_75t_L         2,569      XOR2x1_ASAP7_75t_L
-XNOR2xp5_ASAP7_75t_L        2,186      XNOR2x1_ASAP7_75t_L
-XOR2xp5_ASAP7_75t_SL        152        XOR2x1_ASAP7_75t_SL
-XNOR2xp5_ASAP7_75t_SL       143        XNOR2x1_ASAP7_75t_SL
+XOR2xp5_ASAP7_75t_L         1,633      XOR2x1_ASAP7_75t_L
+XNOR2xp5_ASAP7_75t_L        1,564      XNOR2x1_ASAP7_75t_L
+XOR2xp5_ASAP7_75t_SL        32         XOR2x1_ASAP7_75t_SL
+XNOR2xp5_ASAP7_75t_SL       34         XNOR2x1_ASAP7_75t_SL
 ==========================  =========  =========================
 
 The ``x1`` cells are 0.648 um wide against 0.486 um, and their inputs load
-their drivers more. Legalization moved 2,988 of the 5,050 wider cells and no
-other cell. 11,727 nets were routed again after the swap and 54 after the
-repair.
+their drivers more. Legalization moved 2,012 of the 3,263 wider cells and no
+other cell. 8,065 nets were routed again after the swap and 90 after the
+repair. The closed block holds fewer ``xp5`` gates than that of run r10
+(5,050). The cause was not traced; the setup repair after the tree, which now
+aims at 40 ps and sizes cells up, is the likely one.
 
 Before and after
 ----------------
@@ -40,44 +42,50 @@ figure                               block,       block,       ECO,         ECO,
                                      sign-off     ECO report   ECO report   sign-off
 ===================================  ===========  ===========  ===========  ===========
 extraction rules                     kit's        scaled       scaled       scaled
-setup WNS, function mode             +54.6        +30.1        +15.7        +34.2
+setup WNS, function mode             +54.7        +34.8        +14.8        +26.8
 setup TNS, function mode             0            0            0            0
-hold WNS, function mode              +11.0        +12.4        +12.4        +11.1
-setup WNS, shift mode                +925.3       +910.9       +910.9       +922.7
-hold WNS, shift mode                 +11.0        +12.4        +12.4        +11.1
-banned instances                     5,050        5,050        0            0
-cells swapped, resized, added        -            -            5,050/4/23   -
-SLVT share of cells                  11.6%        11.57%       11.56%       11.6%
-leakage at SS                        -            3.09 mW      3.12 mW      -
-power at TT on the workload          86.06 mW     -            -            86.82 mW
+hold WNS, function mode              +8.8         +11.8        +11.6        +8.3
+setup WNS, shift mode                +950.0       +938.1       +938.1       +947.8
+hold WNS, shift mode                 +8.8         +11.8        +11.6        +8.3
+banned instances                     3,263        3,263        0            0
+cells swapped, resized, added        -            -            3,263/12/38  -
+SLVT share of cells                  11.9%        11.85%       11.85%       11.9%
+leakage at SS                        -            3.19 mW      3.20 mW      -
+power at TT on the workload          86.08 mW     -            -            86.70 mW
 ===================================  ===========  ===========  ===========  ===========
 
 The sign-off command extracts the ECO with the same scaled rules as the ECO's
-report, and reads setup about 18 ps better, as it read the block 13 ps better
-than the flow's final report (+54.6 against +41.8 ps).
+report, and reads setup about 12 ps better, as it read the block 10 ps better
+than the flow's final report (+54.7 against +44.3 ps). It counts 3,275 cells
+resized, because it takes each swapped gate for a resize.
 
 Which paths paid
 ----------------
 
-Every path within 30 ps of the worst before the update is in the color
-history's least search (``group_least`` and ``best_pixels`` of ``u_ich``),
-where chains of XOR2 and XNOR2 gates compare candidate errors. The wire change
-alone took the worst of them from +54.6 ps at sign-off to
-+30.1 ps under the scaled rules, and the wider gates then took
-``group_least[261]`` from +40.4 to +15.7 ps. The repair on the extracted
-wires resized 4 cells and added 23 buffers on those paths. Hold and the shift
-mode did not change: their worst paths are scan steps, which hold no XOR2 or
-XNOR2 gate.
+The worst paths before and after the update are in the colour history's least
+search (``group_least``, ``cand_error`` and ``best_pixels`` of ``u_ich``),
+where chains of XOR2 and XNOR2 gates compare candidate errors. At sign-off the
+block's worst path is an input, ``in_valid`` to the input formatter, at
++54.7 ps, and the flow's final report put the history's worst at +44.3 ps.
+The wire change alone
+took the history's worst path (``bank[1161]`` to ``group_least[314]``) to
++34.8 ps under the scaled rules. After the swap, the routing again and the
+repair, the ECO's report reads +14.8 ps (``match_copy[270]`` to
+``group_least[70]``), and sign-off +26.8 ps (``match_copy[220]`` to
+``cand_error[179]``). The worst path of the ECO's report holds no XOR2 or
+XNOR2 gate, and its loss was not traced cell by cell. The repair on the
+extracted wires resized 12 cells and added 38 buffers. Hold and the shift mode
+changed by less than 3.2 ps: their worst paths are scan links, which hold no
+XOR2 or XNOR2 gate.
 
 The 40 ps that review R11 set aside at the first closure covered the update:
-the ECO ended at +15.7 ps by its own report and +34.2 ps at
-sign-off.
+the block signed off at +54.7 ps and the ECO at +26.8 ps.
 
 Runs
 ----
 
-Every figure comes from run r10, a ``make signoff`` of commit 95d2951 on a
-clean checkout, which built the block, then the ECO, and ran both sign-offs.
-The ECO's own figures are from ``build/eco/reports/eco_summary.txt`` of that
-run. Run r09, the same commit built in the working tree, gave the same layout
-and the same ECO figures.
+Every figure comes from run r13 (``runs/r13_release.rst``): ``make signoff``
+of commit 7e664c4 on a clean checkout built the block and ran its sign-off,
+and the ECO half of ``make signoff`` ran on that build at commit 3e5d001, after
+the ECO's repair gained its slew margin. The ECO's own figures are from
+``build/eco/reports/eco_summary.txt`` of that run.

@@ -20,6 +20,11 @@ r07     1c7ef04    GDS, part sign-off  +37.0 sign-off  0            +10.0      n
 r08     8ecb135    GDS                 +24.8 final     0            +11.9      not read    0      23,999
 r09     95d2951    GDS, ECO            +41.8 final     0            +12.2      not read    0      23,531
 r10     95d2951    clean sign-off      +54.6 sign-off  0            +11.0      0 (real)    0      23,531
+r11     7c3b8d1    stopped in sign-off not read        not read     not read   not read    -      -
+r12     5b5bdac    GDS                 +5.6 final      0            +12.7      not read    0      23,673
+r12 A   5b5bdac    GDS                 +44.3 final     0            +11.8      not read    0      23,913
+r12 D   5b5bdac    GDS                 -11.1 final     -11.1        +13.1      not read    0      not read
+r13     7e664c4    clean sign-off      +54.7 sign-off  0            +8.8       0 (real)    0      23,913
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
@@ -49,6 +54,14 @@ its DRC count is the router's.
   the same figures as r10.
 - r10_release_candidate.rst: ``make signoff`` of both levels from a clean
   checkout of 95d2951, with ``--record``.
+- r12_reset_registers.rst: r11, stopped when a formal check found the link
+  FIFO's split reset sampling; r12, the layout of the fix, which lost setup
+  to hold buffers on the colour history's ``best_pixels`` inputs; trials A, C
+  (stopped) and D on its netlist, run in clones with the changed variable
+  given to make.
+- r13_release.rst: ``make signoff`` of the block from a clean checkout of
+  7e664c4, the ECO half again at 3e5d001 on that build after the ECO's repair
+  gained a slew margin, and the release runs of both levels.
 
 Sign-off command, partial runs
 ------------------------------
