@@ -88,7 +88,11 @@ Repair
 ~~~~~~
 
 Each repair runs ``repair_design``, then setup repair where the worst slack is
-under the margin, then hold repair. Setup repair only sizes cells up, adds
+under the margin, then hold repair. ``repair_design`` works with a slew and
+capacitance margin of 20% (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), because
+it judges a new buffer's net on an estimate. Without it, run r13's ECO ended
+with a buffer that drove 31 fF of routed wire at 351 ps of slew against a
+limit of 320 ps. Setup repair only sizes cells up, adds
 buffers, clones gates and swaps like pins, so the logic stays as frozen. It
 swaps no threshold, as in the flow. Resized, added and moved cells are
 legalized with the lock, and every net whose members or pins changed loses
@@ -125,7 +129,10 @@ signal wire lies on M8 or M9.
 Results
 -------
 
-The figures are extracted with the kit's rules. Setup is at the slow corner
+The figures of this section are from the ECO on run r05's layout, the first
+one it ran on. Those of the release, run r13, are in the kit-update cost note
+(``doc/kit_update.rst``) and ``runs/r13_release.rst``. The figures are
+extracted with the kit's rules. Setup is at the slow corner
 and hold at the fast corner, in ps, and the shift mode has its own
 constraints.
 
