@@ -98,3 +98,17 @@ shift-crossing-bad:
 	else \
 	  grep -h "error\|FAIL" $(SHIFT_CROSSING_DIR)/bad/shift_crossing.rpt; echo "PASS: the check fails on the bad constraints"; \
 	fi
+
+# slack and length of the worst input, internal, output and PPS paths of the routed block at the slow
+# corner, and its routed wire (a report for the run records, not a check)
+PATH_REPORT_DIR = $(CHECKS_DIR)/paths
+
+.PHONY: path-report
+path-report:
+	mkdir -p $(PATH_REPORT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) PATH_ODB=$(FINAL_ODB) PATH_SPEF=$(FINAL_SPEF) PATH_SDC=constraints/func.sdc \
+	  PATH_REPORT=$(PATH_REPORT_DIR)/path_lengths.rpt $(call pnr_script,4,flow/path_lengths.tcl) \
+	  > $(PATH_REPORT_DIR)/path_lengths.log 2>&1 || (tail -20 $(PATH_REPORT_DIR)/path_lengths.log; exit 1)
+	python3 scripts/unit_nets.py $(FINAL_DEF) in_format pps_decode > $(PATH_REPORT_DIR)/unit_nets.rpt
+	cat $(PATH_REPORT_DIR)/path_lengths.rpt
+	head -40 $(PATH_REPORT_DIR)/unit_nets.rpt
