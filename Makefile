@@ -9,7 +9,9 @@ include tests/mutants/mutants.mk
 include tests/fifo/fifo.mk
 include tests/reset/reset.mk
 
-SIGNOFF = signoff run signoff/leech_dsc.toml
+# cores of the sign-off command's runs; empty lets it choose
+SIGNOFF_CORES ?=
+SIGNOFF = signoff run signoff/leech_dsc.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 JOBS ?= 4
 BENCH_DIR = build/bench
 PLACED_DEF = build/flow/results/asap7/leech_dsc/base/3_place.def
@@ -85,9 +87,40 @@ picture-floorplan: layout
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
-# what CI runs at every landing
-ci: signoff-function xcheck xcheck-bad fifo-formal fifo-formal-bad mutant-proofs mutant-proofs-bad kit-update kit-check kit-check-bad place equiv-placed early check-floorplan \
-  scan-shift scan-shift-bad reset-formal reset-formal-bad
+# what CI runs at every landing: three lanes side by side, each running its steps one after another with
+# their thread counts fixed (sign-off 6 cores, layout 8, the other checks 1 or 2), so that results repeat and the
+# whole stays within 15 cores. a lane runs each of its steps even after one fails, and fails at its end; the
+# time of each step goes to build/ci/times.txt
+CI_SIGNOFF_CORES ?= 6
+CI_LANE_function = signoff-function
+CI_LANE_layout = place equiv-placed early check-floorplan scan-shift scan-shift-bad
+CI_LANE_checks = xcheck xcheck-bad reset-formal reset-formal-bad fifo-formal fifo-formal-bad mutant-proofs \
+  mutant-proofs-bad kit-update kit-check kit-check-bad
+CI_TIMES = build/ci/times.txt
+
+.PHONY: ci ci-lane-function ci-lane-layout ci-lane-checks
+ci:
+	mkdir -p $(dir $(CI_TIMES)) && rm -f $(CI_TIMES)
+	@start=$$(date +%s); $(MAKE) -j3 ci-lane-function ci-lane-layout ci-lane-checks; status=$$?; \
+	  echo "ci: all $$(( $$(date +%s) - start )) s" >> $(CI_TIMES); \
+	  echo "CI steps (lane, step, seconds, result):"; cat $(CI_TIMES); exit $$status
+
+# $(call ci_lane,LANE) runs the lane's steps
+ci_lane = failed=""; for step in $(CI_LANE_$(1)); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) -j1 $$step SIGNOFF_CORES=$(CI_SIGNOFF_CORES); then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "$(1) $$step $$(( $$(date +%s) - start )) $$result" >> $(CI_TIMES); \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci lane $(1) failed:$$failed"; exit 1; fi
+
+ci-lane-function:
+	@$(call ci_lane,function)
+
+ci-lane-layout:
+	@$(call ci_lane,layout)
+
+ci-lane-checks:
+	@$(call ci_lane,checks)
 
 # the whole sign-off of the routed block and the project's own checks of it, then the kit-update ECO built on
 # that block, its sign-off and its checks; a failure of any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
