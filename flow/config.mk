@@ -44,6 +44,10 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+# the input side: no region for the input formatter or the output chain (INPUT_FORMATTER_REGION none, whole
+# or logic; OUTPUT_CHAIN_REGION 0 or 1). run r14 tried the regions, and each lost setup or hold at the end
+export INPUT_FORMATTER_REGION ?= none
+export OUTPUT_CHAIN_REGION ?= 0
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
