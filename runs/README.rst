@@ -25,6 +25,10 @@ r12     5b5bdac    GDS                 +5.6 final      0            +12.7      n
 r12 A   5b5bdac    GDS                 +44.3 final     0            +11.8      not read    0      23,913
 r12 D   5b5bdac    GDS                 -11.1 final     -11.1        +13.1      not read    0      not read
 r13     7e664c4    clean sign-off      +54.7 sign-off  0            +8.8       0 (real)    0      23,913
+r14 A   d95945a    global route        stopped         -            -          7% of die   -      -
+r14 B   d95945a    GDS                 +25.6 final     0            +9.2       not read    0      24,034
+r14 C   d95945a    GDS, part sign-off  +50.1 sign-off  0            +3.8       not read    0      23,911
+r14 D   d95945a    global route        stopped         -            -          not read    -      -
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
@@ -62,6 +66,10 @@ its DRC count is the router's.
 - r13_release.rst: ``make signoff`` of the block from a clean checkout of
   7e664c4, the ECO half again at 3e5d001 on that build after the ECO's repair
   gained a slew margin, and the release runs of both levels.
+- r14_input_side.rst: what pulls the input formatter 210 um from its pins,
+  and three placement regions that put it there (A, B, C) and a hold margin
+  on C (D), each losing setup or hold against r13's layout; run with the
+  region options of d95945a given to make. None was kept.
 
 Sign-off command, partial runs
 ------------------------------

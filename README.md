@@ -75,7 +75,7 @@ variation, setup at SS and hold at FF.
 | margin for the kit update | 40 ps of setup at the first closure (review R11) | +54.7 ps | (spent: +26.8 ps left) |
 | throughput | at least 2,970 source pixels a kilocycle | 3,000 | 3,000 |
 | die | at most 54,411 um2 | 54,410.2 um2 (293.76 x 185.22 um) | the same, frozen |
-| size | about 54,000 cells planned at 108,000 | 95,040 synthesized cells | the same netlist |
+| size | about 54,000 cells was the first estimate; the specification corrected the planned size at the first synthesis (run r01) to one engine, about 95,000 cells; 108,000 is the ceiling of the limits | 95,040 synthesized cells | the same netlist |
 | utilization | 52% at the floorplan | 52.1% over the L core, 55.4% routed | 55.7% routed |
 | SLVT share | at most 25%, 15% at the first closure | 11.9% of cells (9.6% of area) | 11.9% of cells, against 25% |
 | banned cells of the kit update | none after the ECO | 3,263 (`xp5` XOR2 and XNOR2) | 0 |
@@ -116,10 +116,18 @@ variation, setup at SS and hold at FF.
 - Two drawn mutants survive: bit 9 of the MMAP slope, which no legal PPS
   reaches (argued with the figures), and `kept_b[22]` inverted, proved
   equivalent (`tb/README.rst`, Mutants).
-- The input formatter sits about 210 um east of the input pins, because it
-  also forwards each frame's PPS words to the output muxer, so each input net
-  crosses much of the block. Its input path (`in_valid` to `grp_data[47]`) is
-  now the block's worst setup path, at +54.7 ps.
+- The input formatter sits about 210 um east of the input pins, beside the
+  output muxer, because its PPS store (1,024 flip-flops) feeds the muxer's
+  read multiplexer through 1,010 nets, against 128 input nets that then
+  cross the block. Its input path (`in_valid` to `grp_data[47]`) is the
+  block's worst setup path, at +54.7 ps. Run r14 tried three placement
+  regions that put it beside its pins (`runs/r14_input_side.rst`): the whole
+  formatter pulled the output chain west and failed global route; with a
+  region for the output chain too, setup fell to +25.6 ps at the flow's
+  report; the formatter without its store met sign-off's timing at +50.1 ps
+  setup and +3.8 ps hold, against +54.7 and +8.8 ps with no region, with
+  1,600 more hold buffers on the now short input paths and line-buffer
+  writes. No region was kept.
 - The SRAM macro has a typical Liberty view only, so its timing at SS and FF
   and its power are estimates.
 - The bench's own windows (12 link cycles for words after a core reset, 19
