@@ -81,7 +81,8 @@ C. The formatter without its PPS store (``INPUT_FORMATTER_REGION=logic``):
    met the clock before its repair. The flow's final report gave setup
    +35.0 ps and hold +5.8 ps; sign-off's ``slack`` check on this layout
    (``signoff run ... --only parasitics,slack``) gave setup +50.1 ps at SS
-   and hold +3.8 ps at FF, both passing.
+   and hold +3.8 ps at FF, both passing, and its ``power`` check 86.84 mW at
+   TT on the workload (``--only power``).
 
 D. C with the hold margin of the repair at global route raised from 15 to
    20 ps, against C's hold loss: 10,325 hold buffers at global route, against
@@ -105,7 +106,7 @@ PPS decode to any, flow                +142.6 ps               +155.0 ps
 routed signal wire (flow's database)   1,058,133 um            1,110,886 um (+5.0%)
 core cells, routed                     111,897                 114,431
 hold buffers                           1,907                   3,507
-power at TT on the workload            86.08 mW (r13)          not run
+power at TT on the workload            86.08 mW (r13)          86.84 mW
 =====================================  ======================  ======================
 
 The PPS paths met with hundreds of ps to spare in both, so no register stage

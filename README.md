@@ -147,18 +147,26 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks;
-the four-state reset check; the proofs of the link FIFO's reset handshake,
-words and restart bounds; the reset checks (the synchronizer's proof, the
-FIFO under split reset sampling, and how the FIFO's resets are driven); the
-proofs behind the equivalent mutants; the kit update's setup
-and its check against the kit; the flow through detailed placement
-(synthesis, floorplan, scan, placement), which stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply; the equivalence check of the placed netlist against the
-RTL; `signoff run --early` on the placed DEF; the floorplan check; and the
-scan shift simulation of the placed netlist. Each own check also runs once on
-a bad input that it must refuse.
+It runs three lanes side by side, each running its steps in a row with a fixed
+thread count, so that every result repeats and the whole stays within 15
+cores; a lane runs all its steps even after one fails, and fails at its end.
+Each own check also runs once on a bad input that it must refuse. The times
+are from `.ci/run` on a clean clone of commit d95945a with an empty home
+folder, with nothing else running: 697 s (11 min 37 s) in all.
+
+| lane | step | what it runs | seconds |
+|---|---|---|---|
+| function | `signoff-function` | the sign-off command's lock, design, bench, coverage and mutant checks (6 cores) | 470 |
+| layout | `place` | synthesis, floorplan, scan, placement (8 threads); stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply | 185 |
+| layout | `equiv-placed` | the placed netlist proved equal to the RTL | 118 |
+| layout | `early` | `signoff run --early` on the placed DEF (6 cores) | 366 |
+| layout | `check-floorplan` | the floorplan check, with its bad inputs | 10 |
+| layout | `scan-shift`, `scan-shift-bad` | the scan shift simulation of the placed netlist | 8, 10 |
+| checks | `xcheck`, `xcheck-bad` | the four-state reset check | 0, 0 |
+| checks | `reset-formal`, `reset-formal-bad` | the synchronizer's proof, the FIFO under split reset sampling, the FIFO's reset drivers | 88, 54 |
+| checks | `fifo-formal`, `fifo-formal-bad` | the link FIFO's reset handshake, words and restart bounds | 70, 65 |
+| checks | `mutant-proofs`, `mutant-proofs-bad` | the proofs behind the equivalent mutants | 7, 10 |
+| checks | `kit-update`, `kit-check`, `kit-check-bad` | the kit update's setup and its check against the kit | 2, 3, 19 |
 
 `make signoff` builds the layout to GDS and runs the block's whole sign-off
 (`signoff run signoff/leech_dsc.toml`) and the project's checks of the routed
