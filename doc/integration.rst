@@ -4,11 +4,13 @@ Leech-DSC integration notes
 Leech-DSC is delivered to the SoC as the hard block ``leech_dsc``, built in
 ASAP7 with one slice engine and 11 ``fakeram_256x64`` SRAM macros. Its outline
 is an L whose notch at the northeast corner holds the HDMI link-layer
-controller. The block is signed off. Run r13, ``make signoff`` on a clean
-checkout of commit 7e664c4, ended with ``SIGNOFF PASS leech_dsc: 28 passed``,
-and the project's checks of the routed block passed. The throughput goal is
+controller. The block is signed off (release 1.1, commit 749f8c8). Run r15,
+``make signoff`` on a clean checkout of commit 749f8c8, ended with ``SIGNOFF
+PASS leech_dsc: 28 passed`` and ``SIGNOFF PASS leech_dsc_eco: 29 passed``, and
+the project's checks of both levels passed. The throughput goal is
 met (3,000 source pixels a kilocycle against at least 2,970). Every figure
-below is from run r13 (``runs/r13_release.rst``). ``make views`` writes the
+below is from run r15 (``runs/r15_release.rst``), whose figures equal those
+of release 1.0's run r13. ``make views`` writes the
 views from the routed database of that build. A second block, ``leech_dsc_eco``, is the same layout brought to
 the updated kit (see `Kit-update ECO`_).
 
@@ -204,7 +206,7 @@ Scan
 
 The block has 14,324 scan flops in 8 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. The scan flops have QN only, so data inverts at each flop.
-Run r13 traced and flushed every chain of its routed netlist (Verification
+Run r15 traced and flushed every chain of its routed netlist (Verification
 checks, section Scan shift test).
 
 ==================  =========  ==============  ===============
@@ -230,7 +232,7 @@ functional mode ``scan_en`` and ``test_mode`` must be low. The shift
 constraints time the two clocks as synchronous, so the chain's steps into and
 out of each lockup latch keep their setup and hold checks. The functional
 crossing paths end at data pins, which ``scan_en`` deselects, and keep their
-bound of 1,250 ps. Run r13 gave +950.0 ps of setup at SS and +8.8 ps of hold
+bound of 1,250 ps. Run r15 gave +950.0 ps of setup at SS and +8.8 ps of hold
 at FF in shift. The project's own check of the steps through the lockup
 latches read a worst hold of +21.6 ps at FF and at least 4,674 ps of setup.
 The shift SDC of the views holds these constraints.
@@ -329,8 +331,13 @@ These points stay open for integration:
   are all cleared at the next edge rests on the synchronizer's proof and is
   not modelled further.
 - Input placement. The input formatter sits about 210 um east of the input
-  pins, because it also forwards each frame's PPS words to the output muxer,
-  so each input net crosses much of the block. Timing is met.
+  pins, because its PPS store feeds the output muxer through 1,010 nets, so
+  each input net crosses much of the block. Timing is met: the worst input
+  path, ``in_valid`` to ``grp_data[47]``, has +54.7 ps at SS, and is the
+  block's worst path. Placement regions that put the formatter at its pins
+  (run r14) gained 81 ps on the worst input path (the flow's report) but lost 5 ps of setup and of
+  hold inside the block, and took 1,600 more hold buffers, so they were not
+  kept.
 - Views at the top. Neither set has been tried in a top-level design.
 
-Run r13 left 2 of 30 mutants, one argued unreachable and one proved equivalent.
+Run r15 left 2 of 30 mutants, one argued unreachable and one proved equivalent.

@@ -84,8 +84,9 @@ the block signed off at +54.7 ps and the ECO at +26.8 ps.
 Runs
 ----
 
-Every figure comes from run r13 (``runs/r13_release.rst``): ``make signoff``
-of commit 7e664c4 on a clean checkout built the block and ran its sign-off,
-and the ECO half of ``make signoff`` ran on that build at commit 3e5d001, after
-the ECO's repair gained its slew margin. The ECO's own figures are from
-``build/eco/reports/eco_summary.txt`` of that run.
+Every figure comes from run r15 (``runs/r15_release.rst``), release 1.1: one
+``make signoff`` of commit 749f8c8 on a clean checkout built the block, ran
+its sign-off, built the ECO on that block and ran the ECO's sign-off. The
+ECO's own figures are from ``build/eco/reports/eco_summary.txt`` of that run.
+They equal those of release 1.0 (run r13, whose ECO half ran at commit
+3e5d001 on the block of 7e664c4), since the ECO's inputs are the same.

@@ -130,8 +130,9 @@ Results
 -------
 
 The figures of this section are from the ECO on run r05's layout, the first
-one it ran on. Those of the release, run r13, are in the kit-update cost note
-(``doc/kit_update.rst``) and ``runs/r13_release.rst``. The figures are
+one it ran on. Those of release 1.1, run r15 (equal to release 1.0's run
+r13), are in the kit-update cost note (``doc/kit_update.rst``) and
+``runs/r15_release.rst``. The figures are
 extracted with the kit's rules. Setup is at the slow corner
 and hold at the fast corner, in ps, and the shift mode has its own
 constraints.

@@ -20,7 +20,7 @@ r07     1c7ef04    GDS, part sign-off  +37.0 sign-off  0            +10.0      n
 r08     8ecb135    GDS                 +24.8 final     0            +11.9      not read    0      23,999
 r09     95d2951    GDS, ECO            +41.8 final     0            +12.2      not read    0      23,531
 r10     95d2951    clean sign-off      +54.6 sign-off  0            +11.0      0 (real)    0      23,531
-r11     7c3b8d1    stopped in sign-off not read        not read     not read   not read    -      -
+r11     7c3b8d1    sign-off, stopped   not read        not read     not read   not read    -      -
 r12     5b5bdac    GDS                 +5.6 final      0            +12.7      not read    0      23,673
 r12 A   5b5bdac    GDS                 +44.3 final     0            +11.8      not read    0      23,913
 r12 D   5b5bdac    GDS                 -11.1 final     -11.1        +13.1      not read    0      not read
@@ -29,6 +29,7 @@ r14 A   d95945a    global route        stopped         -            -          7
 r14 B   d95945a    GDS                 +25.6 final     0            +9.2       not read    0      24,034
 r14 C   d95945a    GDS, part sign-off  +50.1 sign-off  0            +3.8       not read    0      23,911
 r14 D   d95945a    global route        stopped         -            -          not read    -      -
+r15     749f8c8    clean sign-off      +54.7 sign-off  0            +8.8       0 (real)    0      23,913
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
@@ -70,6 +71,8 @@ its DRC count is the router's.
   and three placement regions that put it there (A, B, C) and a hold margin
   on C (D), each losing setup or hold against r13's layout; run with the
   region options of d95945a given to make. None was kept.
+- r15_release.rst: ``make signoff`` of both levels from a clean checkout of
+  749f8c8 in one run, the views and the release runs: release 1.1.
 
 Sign-off command, partial runs
 ------------------------------

@@ -88,12 +88,14 @@ D. C with the hold margin of the repair at global route raised from 15 to
    20 ps, against C's hold loss: 10,325 hold buffers at global route, against
    2,446 there in C. Stopped.
 
-The figures of C against the layout with no region:
+The figures of C against the layout with no region (sign-off's worst internal
+path of that layout is from run r15, which built it again):
 
 =====================================  ======================  ======================
 figure                                 no region (r13)         attempt C
 =====================================  ======================  ======================
 setup at SS, sign-off                  +54.7 ps (input path)   +50.1 ps (history)
+worst internal path at SS, sign-off    +62.3 ps (history)      +50.1 ps (history)
 hold at FF, sign-off                   +8.8 ps                 +3.8 ps
 worst input path, flow's report        +52.8 ps, 338 um along  +133.8 ps, 80 um along
                                        (in_valid to            (in_cfg to

@@ -14,41 +14,47 @@ line-buffer banks and one rate buffer). The specification is in
 
 ![Floorplan of the routed block](doc/images/floorplan.png)
 
-Run r13's routed block at commit 7e664c4, drawn by `flow/floorplan_image.py`
-(`make picture-floorplan`): the L outline with the notch at the northeast, the
-line-buffer banks (lb0 to lb9) along the north and south edges, the rate
-buffer (rb) on the east edge, the color history in the middle, and the output
-logic under the notch edge, where the output pins are. Prediction and the
-line-buffer control sit west of the history beside the banks and the input
-pins. The quantizer lies in the north band and the rate control beside the
-entropy coder in the south, so their loop crosses the history; it meets the
-clock. The output path runs from the rate buffer through the output muxer,
-the link FIFO and the output stage straight up to the pins on the notch edge,
-with no turn round the notch corner. The input formatter sits east, far from
-the input pins (see What is open).
+Run r15's routed block at commit 749f8c8, drawn by `flow/floorplan_image.py`
+(`make picture-floorplan`; the same picture as r13's, whose layout r15 built
+again): the L outline with the notch at the northeast, the line-buffer banks
+(lb0 to lb9) along the north and south edges, the rate buffer (rb) on the east
+edge, the color history in the middle, and the output logic under the notch
+edge, where the output pins are. Prediction and the line-buffer control sit
+west of the history beside the banks and the input pins. The quantizer lies
+in the north band and the rate control beside the entropy coder in the south,
+so their loop crosses the history; it meets the clock. The output path runs
+from the rate buffer through the output muxer, the link FIFO and the output
+stage straight up to the pins on the notch edge, with no turn round the notch
+corner. The input formatter (brown) and the PPS decode sit east of the
+history, beside the output muxer, about 210 um from the input pins: the
+formatter's PPS store feeds the muxer through 1,010 nets, and the placer lets
+the 128 input nets cross the block instead. Run r14 put the formatter at its
+pins with placement regions, and each attempt lost setup or hold, so this
+layout was kept (see What is open, and `runs/r14_input_side.rst` for the
+attempts and their picture).
 
 ## Status
 
-Release 1.0 is commit e4ad722. Both levels are signed off, and the release
-runs of the sign-off command passed on both: `signoff run
-signoff/leech_dsc.toml --release` ended `SIGNOFF PASS leech_dsc: 29 passed`
-(record 17 of 17, 45 minutes), and `signoff run signoff/leech_dsc_eco.toml
---release` ended `SIGNOFF PASS leech_dsc_eco: 30 passed` (record 17 of 17, 39
-minutes). The hand-off views of both levels were written from the same build
-by the views target of `make views`, and their checks passed. Commits after
-e4ad722 change documents and the floorplan picture only.
+Release 1.1 is commit 749f8c8. One `make signoff JOBS=8
+SIGNOFF_ARGS=--record` on a clean checkout of it (run r15,
+`runs/r15_release.rst`, 1 h 32 min) built the block, ended `SIGNOFF PASS
+leech_dsc: 28 passed` and passed the project's checks of the routed block,
+then built the kit-update ECO on that block, ended `SIGNOFF PASS
+leech_dsc_eco: 29 passed` and passed the ECO's checks. Its figures equal
+those of release 1.0 (run r13), so the record in `runs/signoff.csv` is
+unchanged. The release runs of the sign-off command passed on that build:
+`signoff run signoff/leech_dsc.toml --release` ended `SIGNOFF PASS
+leech_dsc: 29 passed` (record 17 of 17, 37 minutes), and `signoff run
+signoff/leech_dsc_eco.toml --release` ended `SIGNOFF PASS leech_dsc_eco: 30
+passed` (record 17 of 17, 39 minutes). The hand-off views of both levels were written from
+that build by `make views`, and their checks passed. Commits after 749f8c8
+change documents only.
 
-The figures come from run r13 (`runs/r13_release.rst`). `make signoff
-JOBS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 7e664c4 built the
-block, ended `SIGNOFF PASS leech_dsc: 28 passed` and passed the project's
-checks of the routed block. Its ECO stage then stopped on its own check (two
-slew misses of 1.7 and 31.3 ps on a net that its repair had buffered). Commit
-3e5d001 gave that repair a slew margin, and the ECO half of `make signoff`
-(kit update, ECO, sign-off with `--record`, checks) ran again on the same
-build: `SIGNOFF PASS leech_dsc_eco: 29 passed`, with no banned cell and the
-frozen parts unchanged. A single `make signoff` of 3e5d001 from a clean
-checkout was not run. The release runs used that build at commit e4ad722,
-which adds the record.
+Against release 1.0 (commit e4ad722), release 1.1 builds both levels in one
+clean run (1.0's ECO half ran again at 3e5d001 after its repair gained a slew
+margin), runs CI in three lanes side by side (11 min 37 s, against 31 to 34
+minutes), records the input-side attempts of run r14 and adds `make
+path-report`. The RTL, the constraints and the layout are unchanged.
 
 Two levels are signed off. `leech_dsc` is the block as closed on the kit as
 first released. `leech_dsc_eco` is the same layout after the kit update, made
@@ -63,7 +69,7 @@ word (`runs/r12_reset_registers.rst`).
 
 ## Targets and results
 
-All figures come from run r13. Timing is after extraction with 5% of on-chip
+All figures come from run r15 (commit 749f8c8). Timing is after extraction with 5% of on-chip
 variation, setup at SS and hold at FF.
 
 | target | required | leech_dsc | leech_dsc_eco |
@@ -93,9 +99,6 @@ variation, setup at SS and hold at FF.
 
 ## What is open
 
-- A single `make signoff` of the release's build scripts from a clean
-  checkout: the block half ran so at 7e664c4, and the ECO half ran at 3e5d001
-  on that build after the ECO's repair gained its slew margin (see Status).
 - Hold at FF is +8.8 ps on the block and +8.3 ps on the ECO, against +11.0 ps
   in r10. A top's flat timing can read a block's hold a few ps worse than the
   block alone.
@@ -134,6 +137,11 @@ variation, setup at SS and hold at FF.
   link cycles for the restart seen at the ports) are its choices, not the
   specification's.
 - The hand-off views have not been tried in a top-level design.
+- `make views` reaches the views through the layout target, whose stock
+  finish step merges the GDS again each time it runs, so it rewrites the
+  block's `6_final.gds` (with the same content) even on a finished build. In
+  run r15 that happened half a minute into the first release run, whose GDS
+  checks passed; a views run beside a sign-off can race with it.
 
 ## Building and testing
 
