@@ -335,9 +335,9 @@ These points stay open for integration:
   each input net crosses much of the block. Timing is met: the worst input
   path, ``in_valid`` to ``grp_data[47]``, has +54.7 ps at SS, and is the
   block's worst path. Placement regions that put the formatter at its pins
-  (run r14) gained 81 ps on the worst input path (the flow's report) but lost 5 ps of setup and of
-  hold inside the block, and took 1,600 more hold buffers, so they were not
-  kept.
+  (run r14) gained 81 ps on the worst input path (the flow's report) but
+  lost 4.6 ps of the block's setup slack and 5.0 ps of its hold slack, and
+  took 1,600 more hold buffers, so they were not kept.
 - Views at the top. Neither set has been tried in a top-level design.
 
 Run r15 left 2 of 30 mutants, one argued unreachable and one proved equivalent.

@@ -33,7 +33,8 @@ a driver to its farthest load. On r13's layout (``make path-report``):
   (206.3, 74.0);
 - the 128 ``in_data`` nets run from the pins to the formatter and the PPS
   decode with spans of 230 to 267 um (34,300 um of wire in all): 83 to the
-  formatter through port buffers, 24 to the formatter alone, 21 to both;
+  formatter and to cells outside the units, 24 to the formatter alone, 21
+  to the formatter and the PPS decode;
 - the formatter's PPS store (eight words of 128 bits, 1,024 flip-flops, more
   than half of its cell area) drives 1,010 nets into the output muxer, where
   synthesis put the store's read multiplexer (``pps_data`` is
@@ -76,8 +77,9 @@ C. The formatter without its PPS store (``INPUT_FORMATTER_REGION=logic``):
    multiplexer followed the formatter west by themselves, and the output
    chain stayed under its pins: the formatter's centre moved to (11.7, 76.9)
    um and the PPS decode's, by its own connections, to (20.6, 104.7). The
-   ``in_data`` nets now span 26 to 54 um on average, and 128 read nets of the
-   store (``pps_data`` into ``wr_data``) cross the block instead. Placement
+   ``in_data`` nets now span 26 to 54 um on average, and the store's 128-bit
+   read path (``pps_data`` into ``wr_data``, 215 um along the worst) crosses
+   the block instead. Placement
    met the clock before its repair. The flow's final report gave setup
    +35.0 ps and hold +5.8 ps; sign-off's ``slack`` check on this layout
    (``signoff run ... --only parasitics,slack``) gave setup +50.1 ps at SS
@@ -122,8 +124,9 @@ line buffer's write queue now sits near the first banks, whose inputs need
 50 ps of hold (the macro's view), and took 725 hold buffers against 90; the
 worst hold paths at sign-off are that queue's bits into banks 0 to 2
 (``queue_data[0][22]`` to bank 2, +3.8 ps). Prediction lost its place beside
-the banks in the west and went north-east under the notch, and the history's
-worst path lost 4.6 ps at sign-off. The hold margin was the release's
+the banks in the west and went north, beside the notch, and the history's
+worst path lost 12.2 ps at sign-off (+62.3 to +50.1 ps), the block's worst
+4.6 ps. The hold margin was the release's
 concern: flat timing at a top can read a block's hold 4 to 6 ps worse than
 the block alone, which +8.8 ps covers and +3.8 ps does not.
 
