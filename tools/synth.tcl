@@ -16,6 +16,16 @@ flow_source $platform/setRC.tcl
 # and RVT is read only for the board's driver
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* *_ASAP7_75t_R}
 unset_dont_use ICGx2_ASAP7_75t_L
+# a level built on the kit update adds the update's bans, one master a line (SYNTH_DONT_USE_FILE)
+if {[info exists ::env(SYNTH_DONT_USE_FILE)] && $::env(SYNTH_DONT_USE_FILE) ne ""} {
+    set banned [open $::env(SYNTH_DONT_USE_FILE)]
+    set masters [split [string trim [read $banned]] \n]
+    close $banned
+    if {[llength $masters] == 0} {
+        error "no masters in $::env(SYNTH_DONT_USE_FILE)"
+    }
+    set_dont_use $masters
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count $threads
 
@@ -24,7 +34,14 @@ set_thread_count $threads
 set_layout_estimate -figures {leak_price 0.3}
 
 # design
-read_rtl -top leech_dsc $rtl_files
+# the level's configuration: its defines (SYNTH_DEFINES, NAME=VALUE words), such as the engine count
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top leech_dsc {*}$defines $rtl_files
 set_keep_hierarchy -all -across
 set_register_policy keep
 set_keep_registers

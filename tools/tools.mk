@@ -30,17 +30,18 @@ EQUIV_DIR = $(SYNTH_DIR)/equiv
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(LEVEL_DONT_USE_FILE)
 	rm -rf $(EQUIV_DIR)/in/stages
 	mkdir -p $(EQUIV_DIR)/in
 	PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY_FILES="$(strip $(SS_LIBERTY))" \
+	  SYNTH_DEFINES="$(LEVEL_DEFINES)" SYNTH_DONT_USE_FILE="$(LEVEL_DONT_USE_FILE)" \
 	  $(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 
 .PHONY: lint
 lint:
-	$(SYNTH_EXE) lint --top leech_dsc --ours tb/models/fakeram_256x64.v --ours tb/models/ICGx2_ASAP7_75t_L.v \
+	$(SYNTH_EXE) lint --top leech_dsc $(addprefix -D ,$(LEVEL_DEFINES)) --ours tb/models/fakeram_256x64.v --ours tb/models/ICGx2_ASAP7_75t_L.v \
 	  $(RTL_FILES)
 
 # equivalence
@@ -67,12 +68,12 @@ equiv-synth: $(SYNTH_NETLIST)
 # the placed layout carries stitched scan chains, which the RTL lacks. scan_en is held low, and scan_out is
 # taken off both sides, because its chain ends are not in the reference. repair may have resized flops into
 # SLVT, so the placed job reads those too.
-PLACED_DEF ?= build/flow/results/asap7/leech_dsc/base/3_place.def
+PLACED_DEF ?= $(LEVEL_FLOW_RESULTS)/3_place.def
 PLACED_LIBERTY = $(SS_LIBERTY) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
 .PHONY: equiv-placed
 equiv-placed: $(SYNTH_NETLIST) $(PLACED_DEF)
-	$(SYNTH_EXE) ref --top leech_dsc $(addprefix --lib ,$(SS_LIBERTY)) --remove-port scan_out \
+	$(SYNTH_EXE) ref --top leech_dsc $(addprefix -D ,$(LEVEL_DEFINES)) $(addprefix --lib ,$(SS_LIBERTY)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/reference_noscan.findings -o $(EQUIV_DIR)/in/reference_noscan.v $(RTL_FILES)
 	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(EQUIV_DIR)/in/placed.v \
 	  $(PNR_EXE) -exit -no_init tools/placed_netlist.tcl > $(EQUIV_DIR)/placed_netlist.log 2>&1
@@ -102,7 +103,7 @@ FINAL_EQUIV_DIR ?= $(CHECKS_DIR)/equiv_final
 
 # $(call final_equiv_job,FOLDER,NETLIST_EDIT) writes the reference, the final netlist and the job into FOLDER
 final_equiv_job = rm -rf $(1) && mkdir -p $(1)/in && cp -r $(EQUIV_DIR)/in/stages $(1)/in/ && \
-  $(SYNTH_EXE) ref --top leech_dsc $(addprefix --lib ,$(SS_LIBERTY)) --remove-port scan_out \
+  $(SYNTH_EXE) ref --top leech_dsc $(addprefix -D ,$(LEVEL_DEFINES)) $(addprefix --lib ,$(SS_LIBERTY)) --remove-port scan_out \
     --findings $(1)/in/reference_noscan.findings -o $(1)/in/reference_noscan.v $(RTL_FILES) > $(1)/reference.log 2>&1 && \
   PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(FINAL_DEF) PLACED_NETLIST=$(1)/in/placed.v \
     $(PNR_EXE) -exit -no_init tools/placed_netlist.tcl > $(1)/final_netlist.log 2>&1 && \
