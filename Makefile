@@ -1,6 +1,32 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# the sign-off level that a call builds and checks: leech_dsc (the one-engine block, in build/) or
+# leech_dsc_8k120 (the two-engine derivative, in build/leech_dsc_8k120/, on the kit update from synthesis on).
+# the kit-update ECO, leech_dsc_eco, is built from the block's layout by make eco.
+LEVEL ?= leech_dsc
+LEVELS = leech_dsc leech_dsc_8k120
+KIT_UPDATE_DIR = build/kit_update
+ifeq ($(LEVEL),leech_dsc)
+LEVEL_BUILD = build
+LEVEL_DEFINES =
+LEVEL_DONT_USE_FILE =
+else ifeq ($(LEVEL),leech_dsc_8k120)
+LEVEL_BUILD = build/leech_dsc_8k120
+LEVEL_DEFINES = LEECH_DSC_ENGINES=2
+LEVEL_DONT_USE_FILE = $(CURDIR)/$(KIT_UPDATE_DIR)/dont_use.txt
+else
+$(error LEVEL is leech_dsc or leech_dsc_8k120, not $(LEVEL))
+endif
+export LEVEL
+LEVEL_FLOW = $(LEVEL_BUILD)/flow
+LEVEL_FLOW_RESULTS = $(LEVEL_FLOW)/results/asap7/leech_dsc/base
+SYNTH_DIR = $(LEVEL_BUILD)/synth
+CHECKS_DIR = $(LEVEL_BUILD)/checks
+# the layout flow of the level, in its own build folder
+FLOW_MAKE = $(MAKE) -C flow LEVEL=$(LEVEL) WORK_HOME=$(abspath $(LEVEL_FLOW)) \
+  SYNTH_NETLIST_FILES=$(abspath $(LEVEL_BUILD)/synth/leech_dsc.v)
+
 include tools/tools.mk
 include tests/checks.mk
 include eco/kit.mk
@@ -11,10 +37,10 @@ include tests/reset/reset.mk
 
 # cores of the sign-off command's runs; empty lets it choose
 SIGNOFF_CORES ?=
-SIGNOFF = signoff run signoff/leech_dsc.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+SIGNOFF = signoff run signoff/$(LEVEL).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 JOBS ?= 4
 BENCH_DIR = build/bench
-PLACED_DEF = build/flow/results/asap7/leech_dsc/base/3_place.def
+PLACED_DEF = $(LEVEL_FLOW_RESULTS)/3_place.def
 
 .PHONY: all model bench bench-two signoff-function place layout image picture picture-routed check-floorplan early ci signoff clean
 
@@ -28,18 +54,18 @@ model:
 
 # every run of the bench, as sign-off runs it
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench --out $(LEVEL_BUILD)/signoff/bench
 
 # the two-engine build on its own cases
 bench-two:
 	sh scripts/bench_two_engines.sh $(BENCH_DIR)/two
 
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(LEVEL_BUILD)/signoff/function
 
 # layout through global and detailed placement
 # the flow keeps its own copy of the netlist, which is renewed when the netlist's content changes
-FLOW_RESULTS = build/flow/results/asap7/leech_dsc/base
+FLOW_RESULTS = $(LEVEL_FLOW_RESULTS)
 NETLIST_STAMP = $(FLOW_RESULTS)/synth_netlist.sha256
 
 place: synth
@@ -47,15 +73,15 @@ place: synth
 	  if [ "$$(cat $(NETLIST_STAMP) 2>/dev/null)" != "$$sum" ]; then \
 	    echo "netlist changed: the layout starts again from synthesis"; rm -f $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc; \
 	  fi
-	$(MAKE) -C flow place NUM_CORES=$(JOBS)
+	$(FLOW_MAKE) place NUM_CORES=$(JOBS)
 	sha256sum $(SYNTH_NETLIST) | cut -d' ' -f1 > $(NETLIST_STAMP)
 
 image: place
-	$(MAKE) -C flow image
+	$(FLOW_MAKE) image
 
 # clock tree, routing, final report and GDS
 layout: place
-	$(MAKE) -C flow finish NUM_CORES=$(JOBS)
+	$(FLOW_MAKE) finish NUM_CORES=$(JOBS)
 
 # hand-off views of the routed block and of its kit-update ECO
 .PHONY: views
@@ -67,7 +93,7 @@ views: layout
 	  VIEW_RCX_RULES=$(abspath build/kit_update/rcx_patterns.rules)
 
 check-floorplan: place
-	$(MAKE) -C flow check
+	$(FLOW_MAKE) check
 	sh tests/floorplan/run_bad_input.sh
 
 # the README's picture, from the placed DEF
@@ -75,7 +101,7 @@ picture: place
 	python3 flow/image.py $(PLACED_DEF) doc/images/placement.png 800
 
 # the README's picture of the routed block
-FINAL_DEF ?= build/flow/results/asap7/leech_dsc/base/6_final.def
+FINAL_DEF ?= $(LEVEL_FLOW_RESULTS)/6_final.def
 picture-routed: layout
 	python3 flow/image.py $(FINAL_DEF) doc/images/routed.png 800
 
@@ -85,7 +111,7 @@ picture-floorplan: layout
 	python3 flow/floorplan_image.py $(FINAL_DEF) doc/images/floorplan.png 1600
 
 early: place
-	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(LEVEL_BUILD)/signoff/early
 
 # what CI runs at every landing: three lanes side by side, each running its steps one after another with
 # their thread counts fixed (sign-off 6 cores, layout 8, the other checks 1 or 2), so that results repeat and the

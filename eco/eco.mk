@@ -25,11 +25,11 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 eco_flow_variable = $(shell $(ECO_ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
 
 # the flow's own bars, as its make file hands them to the stock flow
-FLOW_DONT_USE = $(shell sed -n "s/.*DONT_USE_CELLS='\([^']*\)'.*/\1/p" flow/Makefile)
+FLOW_DONT_USE = $(shell sed -n 's/^BASE_DONT_USE = //p' flow/Makefile)
 
 eco_env = SLOW_LIB_FILES="$(call eco_flow_variable,SLOW_LIB_FILES)" \
   FAST_LIB_FILES="$(call eco_flow_variable,FAST_LIB_FILES)" FILL_CELLS="$(call eco_flow_variable,FILL_CELLS)" \
-  FLOW_DONT_USE='$(or $(FLOW_DONT_USE),$(error no DONT_USE_CELLS in flow/Makefile))' \
+  FLOW_DONT_USE='$(or $(FLOW_DONT_USE),$(error no BASE_DONT_USE in flow/Makefile))' \
   LAYER_PARASITICS_FILE=$(ECO_KIT_DIR)/layer_rc.tcl ECO_DONT_USE_FILE=$(ECO_KIT_DIR)/dont_use.txt \
   ECO_SDC=constraints/func.sdc ECO_DIR=$(ECO_DIR) ECO_SPEF= ECO_RCX_RULES= ECO_START_CELLS= ECO_TIMING_ONLY=0 \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)

@@ -8,9 +8,20 @@ OPENROAD_EXE ?= $(or $(PNR_EXE),$(shell command -v openroad))
 PROJECT_DIR := $(abspath ..)
 WORK_HOME ?= $(PROJECT_DIR)/build/flow
 NUM_CORES ?= 4
+LEVEL ?= leech_dsc
+BASE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# the derivative adds the kit update's bans to every repair, and extracts with its scaled rules
+ifeq ($(LEVEL),leech_dsc_8k120)
+KIT_UPDATE_DIR = $(PROJECT_DIR)/build/kit_update
+include $(KIT_UPDATE_DIR)/dont_use.mk
+LEVEL_DONT_USE = $(or $(KIT_DONT_USE),$(error no bans in $(KIT_UPDATE_DIR)/dont_use.mk))
+LEVEL_ORFS_ARGS = RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
+endif
+
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) \
-  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R'
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) LEVEL=$(LEVEL) \
+  DONT_USE_CELLS='$(strip $(BASE_DONT_USE) $(LEVEL_DONT_USE))' $(LEVEL_ORFS_ARGS)
 RESULTS ?= $(WORK_HOME)/results/asap7/leech_dsc/base
 REPORTS = $(WORK_HOME)/reports/asap7/leech_dsc/base
 
@@ -27,7 +38,8 @@ image: $(RESULTS)/3_place.def
 	FLOW_HOME=$(FLOW_HOME) python3 image.py $(RESULTS)/3_place.def $(RESULTS)/3_place.png
 
 check: $(RESULTS)/3_place.def
-	python3 ../scripts/check_floorplan.py $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def --config config.mk
+	python3 ../scripts/check_floorplan.py $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def --config config.mk \
+	  $(if $(filter leech_dsc_8k120,$(LEVEL)),--config config_8k120.mk)
 
 # hand-off views of the routed block, each timing model from a session with its own corner alone
 VIEWS ?= $(WORK_HOME)/views

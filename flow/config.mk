@@ -100,3 +100,8 @@ export GRT_HOLD_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# the two-engine derivative's own settings
+ifeq ($(LEVEL),leech_dsc_8k120)
+include $(FLOW_DIR)/config_8k120.mk
+endif

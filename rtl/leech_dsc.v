@@ -1,5 +1,10 @@
+// the engine count is a configuration: one engine unless the build's design file defines LEECH_DSC_ENGINES
+// (2 for the 8K120 derivative, the level leech_dsc_8k120)
+`ifndef LEECH_DSC_ENGINES
+`define LEECH_DSC_ENGINES 1
+`endif
 module leech_dsc #(
-  parameter NUM_ENGINES = 1
+  parameter NUM_ENGINES = `LEECH_DSC_ENGINES
 ) (
   input          clk,
   input          rst_n,

@@ -138,12 +138,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan for utilization; default the placed DEF")
-    parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
+    parser.add_argument("--config", action="append",
+                        help="flow settings, later files over earlier ones; default flow/config.mk")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = {}
+    for path in args.config or [os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk")]:
+        settings.update(read_settings(path))
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")) \
         + glob.glob(os.path.join(args.platform, "lef", "fakeram*.lef"))
     sizes, classes = read_lef_sizes(lefs)

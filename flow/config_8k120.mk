@@ -1,0 +1,12 @@
+# the two-engine derivative (level leech_dsc_8k120), built on the kit update from synthesis on. read after
+# config.mk, whose settings hold where this file does not change them
+
+# outline, frozen from the derivative's first synthesis by floorplan.tcl's formula (the specification, Two-engine
+# derivative)
+export CORE_WIDTH_UM = 366.336
+export CORE_HEIGHT_UM = 228.960
+
+# kit update: scaled layer capacitance for placement, the clock tree, repair and the flow's extraction. the
+# update's bans and its extraction rules go on the stock flow's command line (flow/Makefile)
+export KIT_UPDATE_DIR = $(PROJECT_DIR)/build/kit_update
+export LAYER_PARASITICS_FILE = $(KIT_UPDATE_DIR)/layer_rc.tcl

@@ -1,0 +1,116 @@
+# the two-engine derivative for 8K120: the one RTL with two engines (its design file defines the engine count),
+# built on the kit update from synthesis on
+include = "signoff/leech_dsc_8k120.limits.toml"
+design = "designs/leech_dsc_8k120.json"
+patience = 6
+
+[vars]
+layout = "build/leech_dsc_8k120/flow/results/asap7/leech_dsc/base"
+
+[files]
+synth = "build/leech_dsc_8k120/synth/leech_dsc.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# the kit update's wire capacitance at every corner, in rules written from the installed kit by make kit-update
+[[corner]]
+name = "SS"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock, transparent on the low phase of the clock before them"
+
+# clock-domain crossings, func mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage"]
+reason = "core reset synchronizer, asserted asynchronously and released after two core clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_rst_link.stage"]
+reason = "link reset synchronizer, asserted asynchronously and released after two link clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_link.stage[1]"]
+reason = "the core side sees the link reset through a synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.rd_ack", "u_link_fifo.rd_gray", "u_link_fifo.rd_req", "u_link_fifo.rd_state", "u_link_fifo.wr_ack", "u_link_fifo.wr_gray", "u_link_fifo.wr_req", "u_link_fifo.wr_state"]
+reason = "link FIFO Gray pointers and the pointer-clear handshake, each bit through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.mem"]
+to = ["u_link_out.word_q", "u_link_out.tag_q"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "link_rst_n"]
+reason = "asynchronous assertion: a reset synchronizer's output falls at once and the registers behind it take it as a synchronous reset; registers that sample the fall at different edges are all cleared at the next edge, because the output stays low until two edges after the reset ends; the link FIFO, whose state outlives a reset of one side, takes each reset through one register of its own, so all its registers see it at one edge (tests/reset)"
+
+# shift mode: the functional ports keep their functional budgets, the scan ports get the tester's
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
