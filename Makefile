@@ -11,10 +11,12 @@ ifeq ($(LEVEL),leech_dsc)
 LEVEL_BUILD = build
 LEVEL_DEFINES =
 LEVEL_DONT_USE_FILE =
+LEVEL_SLVT_MAX_PCT = 15
 else ifeq ($(LEVEL),leech_dsc_8k120)
 LEVEL_BUILD = build/leech_dsc_8k120
 LEVEL_DEFINES = LEECH_DSC_ENGINES=2
 LEVEL_DONT_USE_FILE = $(CURDIR)/$(KIT_UPDATE_DIR)/dont_use.txt
+LEVEL_SLVT_MAX_PCT = 25
 else
 $(error LEVEL is leech_dsc or leech_dsc_8k120, not $(LEVEL))
 endif
@@ -39,7 +41,6 @@ include tests/reset/reset.mk
 SIGNOFF_CORES ?=
 SIGNOFF = signoff run signoff/$(LEVEL).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 JOBS ?= 4
-BENCH_DIR = build/bench
 PLACED_DEF = $(LEVEL_FLOW_RESULTS)/3_place.def
 
 .PHONY: all model bench bench-two signoff-function place layout image picture picture-routed check-floorplan early ci signoff clean
@@ -56,9 +57,9 @@ model:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(LEVEL_BUILD)/signoff/bench
 
-# the two-engine build on its own cases
+# every run of the bench on the 8K120 derivative, as its sign-off runs them
 bench-two:
-	sh scripts/bench_two_engines.sh $(BENCH_DIR)/two
+	$(MAKE) bench LEVEL=leech_dsc_8k120
 
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(LEVEL_BUILD)/signoff/function
@@ -79,9 +80,21 @@ place: synth
 image: place
 	$(FLOW_MAKE) image
 
-# clock tree, routing, final report and GDS
-layout: place
-	$(FLOW_MAKE) finish NUM_CORES=$(JOBS)
+# clock tree, routing, final report and GDS. a finished layout stands while the content of its inputs (the
+# netlist, the flow's scripts and settings, the constraints and, for the derivative, the kit update) is the
+# same, so that a later call (views, sign-off) never rewrites files that a running check reads
+LAYOUT_INPUTS = $(SYNTH_NETLIST) $(sort $(wildcard flow/*.tcl flow/*.mk flow/Makefile constraints/*.sdc)) \
+  $(if $(LEVEL_DONT_USE_FILE),$(addprefix $(KIT_UPDATE_DIR)/,dont_use.txt layer_rc.tcl rcx_patterns.rules))
+LAYOUT_STAMP = $(FLOW_RESULTS)/layout_inputs.sha256
+layout_sum = cat $(LAYOUT_INPUTS) | sha256sum | cut -d' ' -f1
+
+layout: synth $(LEVEL_DONT_USE_FILE)
+	@if [ -f $(FLOW_RESULTS)/6_final.gds ] && [ "$$(cat $(LAYOUT_STAMP) 2>/dev/null)" = "$$($(layout_sum))" ]; then \
+	  echo "layout of $(LEVEL): inputs unchanged, the finished layout stands"; \
+	else \
+	  rm -f $(LAYOUT_STAMP) && $(MAKE) place && $(FLOW_MAKE) finish NUM_CORES=$(JOBS) && \
+	  $(layout_sum) > $(LAYOUT_STAMP); \
+	fi
 
 # hand-off views of the routed block and of its kit-update ECO
 .PHONY: views
@@ -148,22 +161,43 @@ ci-lane-layout:
 ci-lane-checks:
 	@$(call ci_lane,checks)
 
-# the whole sign-off of the routed block and the project's own checks of it, then the kit-update ECO built on
-# that block, its sign-off and its checks; a failure of any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# the whole sign-off of each level and the project's own checks of its layout, one level after another: the
+# one-engine block, its kit-update ECO (built on the block's layout) and the 8K120 derivative. SIGNOFF_LEVELS
+# limits the call to some of them; a failure of any fails, after all have run. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_LEVELS ?= leech_dsc leech_dsc_eco leech_dsc_8k120
 SIGNOFF_ARGS ?=
-SIGNOFF_ECO = signoff run signoff/leech_dsc_eco.toml
+SIGNOFF_ECO = signoff run signoff/leech_dsc_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 ECO_CHECKS_DIR = build/checks_eco
 ECO_FINAL = build/eco/results/6_final
 
-signoff: layout
+# the project's checks of a routed level
+LEVEL_CHECKS_leech_dsc = scan-shift-final final-checks xcheck hold-report shift-crossing shift-crossing-bad \
+  equiv-final equiv-final-bad
+LEVEL_CHECKS_leech_dsc_8k120 = scan-shift-final final-checks xcheck hold-report shift-crossing equiv-final \
+  equiv-final-bad check-floorplan-final banned-cells banned-cells-bad
+
+.PHONY: signoff signoff-leech_dsc signoff-leech_dsc_8k120 signoff-leech_dsc_eco signoff-level
+signoff:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  echo "sign-off of $$level"; $(MAKE) signoff-$$level || { echo "sign-off of $$level failed"; status=1; }; \
+	done; exit $$status
+
+signoff-leech_dsc signoff-leech_dsc_8k120:
+	$(MAKE) signoff-level LEVEL=$(patsubst signoff-%,%,$@)
+
+signoff-level: layout
 	$(SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) scan-shift-final final-checks xcheck hold-report shift-crossing shift-crossing-bad equiv-final \
-	    equiv-final-bad || status=1; \
-	  $(MAKE) kit-update kit-check eco || exit 1; \
-	  $(SIGNOFF_ECO) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) eco-checks eco-checks-bad || status=1; \
-	  $(MAKE) scan-shift-final final-checks shift-crossing equiv-final CHECKS_DIR=$(ECO_CHECKS_DIR) FINAL_DEF=$(ECO_FINAL).def \
-	    FINAL_ODB=$(ECO_FINAL).odb || status=1; \
+	  $(MAKE) $(LEVEL_CHECKS_$(LEVEL)) || status=1; \
+	  exit $$status
+
+signoff-leech_dsc_eco:
+	$(MAKE) layout LEVEL=leech_dsc
+	$(MAKE) kit-update kit-check eco LEVEL=leech_dsc
+	status=0; $(SIGNOFF_ECO) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) eco-checks eco-checks-bad LEVEL=leech_dsc || status=1; \
+	  $(MAKE) scan-shift-final final-checks shift-crossing equiv-final LEVEL=leech_dsc CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    FINAL_DEF=$(ECO_FINAL).def FINAL_ODB=$(ECO_FINAL).odb || status=1; \
 	  exit $$status
 
 clean:

@@ -48,8 +48,8 @@ ports                         clock       budget outside the block
 ============================  ==========  ==================================
 in_data, in_cfg, in_valid     clk         560 ps of the 1,250 ps period
 in_ready, in_error            clk         560 ps
-out_data, out_cfg, out_slice, link_clk    1,000 ps of the 2,500 ps period
-out_last, out_valid
+out_data, out_cfg, out_slice  link_clk    1,000 ps of the 2,500 ps period
+out_last, out_valid           link_clk    1,000 ps of the 2,500 ps period
 out_ready                     link_clk    1,000 ps
 rst_n, link_rst_n             none        asynchronous
 scan_in, scan_out             clk         2,000 ps of the 10 ns shift period
@@ -86,15 +86,16 @@ When in_ready is high
   asserted asynchronously and gates ``in_ready``), until the third ``clk``
   edge after ``rst_n`` rises (two edges for the reset synchronizer, one for
   the registered ready);
-- for a data word, in a cycle that is not the slot of the engine that the
-  word goes to (with two engines the slots alternate, so an always-valid
-  source sees ``in_ready`` high in every cycle; with one engine, every other
-  cycle);
-- for a data word, while the engine's rate buffer lacks room for the groups
-  that it may still have in flight, which happens when the link stalls the
-  output;
-- after the eighth word of a PPS, until the previous frame has left the
-  engines and the PPS has been forwarded to the output.
+- during a frame, in a cycle that is not the slot of the engine that the
+  next data word goes to, whether the word offered is a data word or a PPS
+  word (with two engines the slots alternate, so an always-valid source sees
+  ``in_ready`` high in every cycle; with one engine, every other cycle);
+- during a frame, while the rate buffer of the engine that the next data word
+  goes to lacks room for the groups that it may still have in flight, which
+  happens when the link stalls the output;
+- after the eighth word of a PPS, until its checks are done if it is refused,
+  and otherwise until the previous frame has left the engines and the PPS has
+  been forwarded to the output.
 
 A word that the block drops (see `Errors`_) is still taken.
 
@@ -102,9 +103,10 @@ Errors
 ~~~~~~
 
 ``in_error`` rises in the cycle after the word that causes it is taken. A
-refused PPS raises it once its checks are done, 18 cycles after its eighth
-word, while ``in_ready`` is low. It stays high until a PPS is accepted (again
-once the checks are done) or the core is reset.
+refused PPS raises it once its checks are done, 18 cycles after its first word
+or one cycle after its eighth, whichever is later, while ``in_ready`` is low.
+It stays high until a PPS is accepted (again once the checks are done) or the
+core is reset.
 
 ==============================  ===============================================
 word taken                      outcome
@@ -145,12 +147,13 @@ previous frame and before any coded word of their own frame.
 Throughput
 ~~~~~~~~~~
 
-The block as built has one engine and takes one group every two ``clk``
-cycles from an always-valid source, 3 source pixels a cycle (2.4 Gpixel/s at
-800 MHz, enough for 8K at 60 frames a second). A build with two engines takes
-one group a cycle, 6 source pixels a cycle. At 10 bits a pixel the coded data
-average at most 24 Gbit/s with one engine and 48 Gbit/s with two, against
-51.2 Gbit/s that the output can carry.
+The released block (level ``leech_dsc``) has one engine and takes one group
+every two ``clk`` cycles from an always-valid source, 3 source pixels a cycle
+(2.4 Gpixel/s at 800 MHz, enough for 8K at 60 frames a second). The 8K120
+derivative has two engines and takes one group a cycle, 6 source pixels a
+cycle (see `Two-engine build`_). At 10 bits a pixel the coded data average at
+most 24 Gbit/s with one engine and 48 Gbit/s with two, against 51.2 Gbit/s
+that the output can carry.
 Bursts above the output rate are held in the rate buffers, and a sink that
 stalls long enough makes ``in_ready`` fall without loss.
 
@@ -265,6 +268,167 @@ further reset of either domain before the restart begins another round, which
 the table does not bound. After a core reset, a word written before it can
 still be read at the first three ``link_clk`` edges after the edge at which
 the FIFO sees the reset, and never later. After a link reset it is never read.
+
+Two-engine build
+----------------
+
+The 8K120 derivative, level ``leech_dsc_8k120``, is the same RTL built with two
+slice engines (``NUM_ENGINES`` set to 2 through the define
+``LEECH_DSC_ENGINES``). Each engine codes one column of the picture, the left
+or the right half, with a line buffer, rate buffer and buffer model of its
+own, so the coded words of a slice depend only on the PPS and on the groups of
+that slice. Port names, directions and widths, the pin edges, both clocks and
+the timing budgets are those of the one-engine block, and so are the
+handshakes, the error cases, the resets and the link FIFO restart bounds. What
+differs at the ports is given below.
+
+Picture size
+~~~~~~~~~~~~
+
+Two rows of the PPS table depend on the engine count.
+
+=============  ===============  ===============
+PPS field      one engine       two engines
+=============  ===============  ===============
+pic_width      slice_width      2 x slice_width
+slice_width    96 to 7,680      96 to 3,840
+=============  ===============  ===============
+
+A PPS written for the other engine count breaks the pic_width rule and is
+refused (`Errors`_).
+
+Data word order
+~~~~~~~~~~~~~~~
+
+The data words of a frame are counted from 0 as they are taken, and word n
+goes to engine n mod 2. With G = slice_width / 6 groups in a line of a slice,
+word 2 (G y + g) + e of the frame is group g of picture line y in column e,
+which holds source pixels e x slice_width + 6g to e x slice_width + 6g + 5 of
+that line. A frame has 2 G x pic_height data words, and its last word is the
+last group of the right column.
+
+=================================  =========================================
+word taken or event                effect on the count
+=================================  =========================================
+data word during a frame           counted
+PPS word during a frame            none, the word is dropped as misplaced
+data word with no frame open       none, the word is dropped as stray or as
+                                   the end of a short PPS
+end of a picture line              none, so line y + 1 begins at word
+                                   2 G (y + 1) with group 0 of the left column
+end of a slice                     none
+PPS forwarded to the output        the count starts again at 0
+core reset                         the frame ends and the count is cleared
+=================================  =========================================
+
+Slots and in_ready
+~~~~~~~~~~~~~~~~~~
+
+A phase bit toggles at every ``clk`` edge while the core is out of reset.
+Engine e takes groups only in the cycles in which the phase equals e, which
+are its slots. The first cycle with ``in_ready`` high after a core reset is a
+slot of engine 1, and the slots alternate from there, so a checker can track
+them by counting cycles. During a frame ``in_ready`` is high in a cycle if
+and only if the cycle is a slot of the engine that the next data word goes to
+and that engine has room. ``in_ready`` does not depend on ``in_cfg``, so a PPS
+word offered during a frame waits for the same slot. From one cycle of a
+frame to the next, the slots move as follows.
+
+===============================  ===========================================
+this cycle                       next cycle
+===============================  ===========================================
+a data word is taken             slot of the engine that the word after it
+                                 goes to, ``in_ready`` high if it has room
+slot, no data word taken         not a slot, ``in_ready`` low
+not a slot, no data word taken   slot, ``in_ready`` high if the engine has
+                                 room
+===============================  ===========================================
+
+A misplaced PPS word counts here as no data word. During a frame, ``in_ready``
+is therefore high in two cycles in a row only if a data word is taken in the
+first of them. A source that offers a word at every edge has one taken at every
+edge while both engines have room, and a source that pauses resumes in the next
+slot of the engine that waits for the word. The first data word of a frame goes
+to engine 0 and is taken in its first slot after the PPS has been forwarded.
+
+An engine has room while no region of its rate buffer holds more than 52
+words and its request queue holds no more than 214 entries. Only the engine
+that the next data word goes to is consulted. ``in_ready`` can be high for a
+left-column word while the right engine lacks room, and it then stays low for
+the right-column word that follows until the right engine has room.
+
+After the eighth word of an accepted PPS, ``in_ready`` stays low until both
+engines are idle, the output muxer has passed the last coded word of both
+columns of the previous frame to the link FIFO, and the eight PPS words have
+been written into the link FIFO.
+
+Output words
+~~~~~~~~~~~~
+
+``out_slice`` carries the engine index, which is the picture column. Each
+column holds pic_height / slice_height slices of a frame, sent in order, and
+``out_last`` marks the last word of each of them.
+
+=================  ===========  =============  ==============================
+word               ``out_cfg``  ``out_slice``  ``out_last``
+=================  ===========  =============  ==============================
+PPS word           1            0              0
+left column word   0            0              1 on the last word of a slice
+right column word  0            1              1 on the last word of a slice
+=================  ===========  =============  ==============================
+
+The left column is coded from the even data words of the frame and the right
+column from the odd ones.
+
+The output muxer pairs the mux words of each engine into output words. Each
+``clk`` cycle in which its output register is empty or being written into the
+link FIFO, it loads at most one word, chosen in this order:
+
+1. a PPS word;
+2. a complete output word of a slice, if only one of the two slices has one;
+3. if both slices have one, a word of the slice that was not chosen last.
+
+After a core reset, and while output is dropped after a link reset, the last
+choice counts as the left slice, so the first tie goes to the right slice.
+The last choice is kept across slice and frame boundaries. PPS words are
+forwarded only when both engines are idle and the muxer is empty, so they
+never compete with coded words.
+
+The link FIFO and the clock crossing lie between this choice and
+``out_valid``, so the order of the two columns' words depends on the content,
+on when each engine completes its mux words and on ``out_ready``, and it
+cannot be predicted from the ports. The columns are not aligned at slice
+boundaries either, and the next slice of one column can begin before the
+current slice of the other column has ended. A checker sorts the coded words by
+``out_slice`` and checks that:
+
+- the words of each column equal the reference model's words of that column
+  in order, with ``out_last`` on the same words;
+- the eight PPS words of a frame come in a row, after the last word of both
+  columns of the previous frame and before any coded word of their own frame;
+- ``out_slice`` and ``out_last`` are low on every PPS word.
+
+The reference model writes the expected words of a frame in a canonical
+order: the eight PPS words, every word of column 0, then every word of
+column 1 (Reference model, section Case files).
+
+Input rate
+~~~~~~~~~~
+
+=============================  ===========  ===========
+figure                         one engine   two engines
+=============================  ===========  ===========
+groups taken a ``clk`` cycle   1/2          1
+source pixels a kilocycle      3,000        6,000
+Gpixel/s at 800 MHz            2.4          4.8
+=============================  ===========  ===========
+
+The figures hold over the data words of a frame, from an always-valid source
+while both rate buffers have room. The PPS, its checks and the wait for the
+previous frame come on top of them, between frames. 4.8 Gpixel/s is enough
+for the 3.98 Gpixel/s of active pixels in 8K at 120 frames a second, and the
+coded data at 10 bits a pixel (48 Gbit/s) stay below the 51.2 Gbit/s that the
+output carries.
 
 Integration notes
 -----------------

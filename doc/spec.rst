@@ -16,9 +16,11 @@ project does not have. This document defines the coding exactly, so that the
 reference model (``model/leech_dsc_model.py``), the RTL and the testbench agree
 bit for bit.
 
-The block is one level, ``leech_dsc``, implemented flat. The size parameter
-``NUM_ENGINES`` may be 1 or 2 and is 1 (see `Size`_): one engine codes one
-slice a line, up to 7,680 pixels wide.
+The block is implemented flat. The size parameter ``NUM_ENGINES`` may be 1 or
+2. The released block, level ``leech_dsc``, has one engine (see `Size`_),
+which codes one slice a line, up to 7,680 pixels wide. The 8K120 derivative,
+level ``leech_dsc_8k120``, is the same RTL with two engines (see `Two-engine
+derivative`_).
 
 Terms
 -----
@@ -222,7 +224,7 @@ Indexed color history
 The history holds up to 32 entries of four 10-bit components (component 3 is
 0 in 4:2:0) and a count of valid entries, which are entries 0 to count-1.
 The error of entry j for pixel k is the sum over c < N of
-|x\ :sub:`k,c` - H\ :sub:`j,c`|. The best entry of a pixel is the valid entry
+\|x\ :sub:`k,c` - H\ :sub:`j,c`\|. The best entry of a pixel is the valid entry
 of least error, the lowest index on a tie. The history is matched as it stands
 after the update of the previous group.
 
@@ -246,7 +248,7 @@ Mode decision
 3. MPP is chosen over P-mode when any P-mode unit is longer than the MPP unit
    of its component.
 4. The error of the chosen candidate is the largest over its three pixels of
-   the sum over c < N of |x - recon|.
+   the sum over c < N of \|x - recon\|.
 5. ICH mode is chosen when count >= 1 and the largest error of the three best
    entries is at most the candidate's error.
 
@@ -322,8 +324,9 @@ Output
 Each accepted PPS is sent as its eight words with ``out_cfg`` high and
 ``out_slice`` and ``out_last`` low, before any coded word of its frame. The
 coded words of each slice follow in order with ``out_slice`` set to the engine
-index. Words of the two slices of a row are interleaved in any order. The
-words of an engine's next slice follow its previous slice's last word.
+index. Words of the two engines are interleaved in any order, and the two
+engines need not be on the same line at a time. The words of an engine's next
+slice follow its previous slice's last word.
 
 Error cases
 -----------
@@ -455,9 +458,10 @@ requested word, that word is complete within 64 + maxSeSize - 1 = 89 groups
 of the request, because every unit has at least one bit. The other regions
 meanwhile gain at most the units of those groups and of the groups in flight
 (at most 26 bits each), so (89 + 10) x 26 / 64 + 2 = 43 words. ``in_ready``
-falls when any region holds more than 52 words, which leaves room for the
-groups in flight, so a stalled link fills the regions without loss and
-without deadlock.
+falls for the next group when a region of the engine that takes it holds more
+than 52 words, or when that engine's request queue holds more than 214 of its
+256 entries. This leaves room for the groups in flight, so a stalled link
+fills the regions without loss and without deadlock.
 
 Units
 -----
@@ -590,6 +594,112 @@ registers. 86.1% of the flip-flops are behind clock gates, against the plan's
 a path from a reset pin, because the reset's assertion is untimed, so enables
 of wide register banks leave the reset out where a write during reset is
 harmless (the link FIFO's array).
+
+Two-engine derivative
+---------------------
+
+Active 8K120 video needs 4.0 Gpixel/s, and one engine gives 2.4 Gpixel/s. The
+8K120 derivative therefore has two engines, which take 6,000 source pixels a
+kilocycle, 4.8 Gpixel/s at 800 MHz. Engine e codes slice e, one half of the
+line of up to 3,840 pixels, with its own five line-buffer banks and its own
+rate buffer, so the derivative has 12 macros. Input words alternate between the
+engines, the shared rate control serves each engine's slice with its own
+state, and the output muxer interleaves the two slices' words (see the
+interface description, Two-engine build). The coded rate stays at most 10 bits
+a source pixel, 48 Gbit/s from both engines against 51.2 Gbit/s on the output.
+
+The derivative is a configuration of the one RTL, not a copy of it:
+
+====================  =========================================================
+item                  value
+====================  =========================================================
+level                 ``leech_dsc_8k120``, sign-off configuration
+                      ``signoff/leech_dsc_8k120.toml``
+top module            ``leech_dsc``, with ``NUM_ENGINES`` = 2
+engine count          the define ``LEECH_DSC_ENGINES=2`` in the level's design
+                      file ``designs/leech_dsc_8k120.json``, which synthesis,
+                      the testbench and sign-off read; without it the RTL has
+                      one engine
+build                 ``make LEVEL=leech_dsc_8k120 ...`` into
+                      ``build/leech_dsc_8k120/``
+testbench             the block's testbench as released, on the two-engine
+                      cases (``tests/cases/two_engines``)
+kit                   ASAP7 with the kit update from synthesis on: its bans
+                      (SLVT flip-flops, ``xp5`` XOR2 and XNOR2, ``ICGx1``) in
+                      synthesis and every repair, its layer capacitance (x1.08
+                      on M1 to M3, x1.05 on M4 to M7) in placement, clock tree,
+                      repair and the flow's extraction, and its extraction
+                      rules at every sign-off corner
+====================  =========================================================
+
+The first synthesis of the derivative (run r16) gives 183,032 cells, of which
+24,789 are registers and 2.6% are SLVT, against a limit of 368,000:
+
+============================  ===========  ==========
+unit                          each engine  total
+============================  ===========  ==========
+color history                 50,474       100,948
+rate buffer                   8,795        17,590
+quantizer and reconstruction  7,262        14,524
+prediction                    6,941        13,882
+entropy coder                 4,753        9,506
+mode decision                 4,040        8,080
+engine glue                   2,080        4,160
+line buffer                   1,914        3,828
+input formatter                            3,812
+link FIFO                                  2,564
+output muxer                               1,375
+output stage                               1,320
+PPS decode                                 749
+rate control                               288
+top and synchronizers                      406
+total                                      183,032
+============================  ===========  ==========
+
+The outline follows the rule of `Floorplan`_ from this netlist and was frozen
+with it (``flow/config_8k120.mk``):
+
+====================================  ==============================================
+quantity                              value
+====================================  ==============================================
+cells after scan                      27,415.5 um2
+macros (12 x 16.72 x 42.0 um)         8,426.9 um2
+core target at 52%                    (27,415.5 + 8,426.9) / 0.52 = 68,927.7 um2
+H                                     sqrt(68,927.7 / (0.82 x 1.6)) = 229.21 um,
+                                      down to whole rows of 0.27 um: 228.96 um
+W                                     1.6 x 228.96 = 366.336 um (on the 0.054 um site)
+notch                                 from x = 0.6 W = 219.80 um, down to whole
+                                      sites: 219.78 um, and from y = 0.55 H =
+                                      125.93 um, down to whole rows: 125.82 um,
+                                      both from the core's corner
+L core                                366.336 x 228.96 - 146.556 x 103.14
+                                      = 68,760.5 um2, 52.1% utilization
+die                                   the core with 2.16 um all round:
+                                      370.656 x 233.28 um = 86,466.6 um2,
+                                      notch corner at (224.10, 130.14) um
+====================================  ==============================================
+
+The floorplan is the one-engine floorplan's scripts at this outline, with the
+engines apart. Engine 0 takes the band above the input pins' centre (0.4 H)
+in the west of the L, and its five banks stand in a row along the north edge.
+Engine 1 takes the band below, and its five banks stand along the south edge.
+Each row is two facing pairs and a single bank, with a pin channel of 16 um
+in each pair. Each color history has a placement region at 60% density,
+centred at (0.30 W, 0.57 H) for engine 0 and at (0.65 W, 0.20 H) for engine 1,
+and both quantizers and the rate control are placed freely between them. Both
+rate buffers stand under the notch edge against the east edge, with their
+pins toward the output muxer, the link FIFO and the output stage, which lie
+below the ``out_*`` pins. The input formatter and the PPS decode have no
+region, as in the one-engine block, where run r14 found that regions lost
+setup or hold. Pins, macro positions, regions and the power grid are derived
+from the outline and the netlist by query.
+
+The budgets of the one-engine block hold, with these differences, because the
+kit update is in from the start: setup and hold are met at SS and FF with the
+scaled capacitance and without the 40 ps margin that the one-engine closure
+kept for the update, and SLVT cells may be up to 25% of the instances. Static
+IR drop stays within 3% with 3 mW for each of the 12 macros. Scan has 8 chains
+of 3,098 or 3,099 flip-flops.
 
 RTL freeze
 ----------

@@ -7,7 +7,7 @@ CHECKS_DIR ?= build/checks
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 
 xcheck:
-	sh scripts/xcheck.sh rtl $(XCHECK_DIR)/rtl '$(call sim_run,$(XCHECK_DIR)/rtl/files.f,xcheck_tb,1)'
+	sh scripts/xcheck.sh rtl $(XCHECK_DIR)/rtl '$(call sim_run,$(XCHECK_DIR)/rtl/files.f,xcheck_tb,1,$(addprefix -D ,$(LEVEL_DEFINES)))'
 
 xcheck-bad:
 	sh tests/xcheck/run_bad_input.sh $(XCHECK_DIR)/bad '$(call sim_run,$(XCHECK_DIR)/bad/files.f,xcheck_tb,1)'
@@ -31,7 +31,7 @@ scan-shift-bad: $(SCAN_NETLIST)
 	  '$(call sim_gates,$(SCAN_DIR)/bad/files.f,scan_shift_tb,1)'
 
 # the same shift through the routed netlist
-FINAL_DEF ?= build/flow/results/asap7/leech_dsc/base/6_final.def
+FINAL_DEF ?= $(LEVEL_FLOW_RESULTS)/6_final.def
 SCAN_FINAL_DIR = $(CHECKS_DIR)/scan_final
 SCAN_FINAL_NETLIST = $(SCAN_FINAL_DIR)/final.v
 
@@ -47,10 +47,10 @@ scan-shift-final: $(SCAN_FINAL_NETLIST)
 	  --sim '$(call sim_gates,$(SCAN_FINAL_DIR)/shift/files.f,scan_shift_tb,1)'
 
 # checks of the routed block beside sign-off: clock tree, clock gating, threshold mix and utilization
-FINAL_ODB ?= build/flow/results/asap7/leech_dsc/base/6_final.odb
+FINAL_ODB ?= $(LEVEL_FLOW_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(basename $(FINAL_ODB)).spef
 FINAL_CHECKS_DIR = $(CHECKS_DIR)/final
-final_checks_env = PLATFORM_DIR=$(PLATFORM_DIR) FINAL_SDC=constraints/func.sdc
+final_checks_env = PLATFORM_DIR=$(PLATFORM_DIR) FINAL_SDC=constraints/func.sdc FINAL_SLVT_MAX_PCT=$(LEVEL_SLVT_MAX_PCT)
 
 .PHONY: final-checks final-checks-bad
 
@@ -112,3 +112,25 @@ path-report:
 	python3 scripts/unit_nets.py $(FINAL_DEF) in_format pps_decode > $(PATH_REPORT_DIR)/unit_nets.rpt
 	cat $(PATH_REPORT_DIR)/path_lengths.rpt
 	head -40 $(PATH_REPORT_DIR)/unit_nets.rpt
+
+# the derivative's routed layout against the kit update's bans and its SLVT cap, and the floorplan check on
+# the routed DEF. the bad input renames one flip-flop of the routed DEF to its banned SLVT twin.
+KIT_CHECKS_DIR = $(CHECKS_DIR)/kit
+
+.PHONY: banned-cells banned-cells-bad check-floorplan-final
+banned-cells: $(FINAL_DEF)
+	python3 scripts/eco_checks.py --only banned --only slvt --def $(FINAL_DEF) --dont-use $(KIT_UPDATE_DIR)/dont_use.txt
+
+banned-cells-bad: $(FINAL_DEF)
+	mkdir -p $(KIT_CHECKS_DIR)
+	sed '0,/ DFFHQNx1_ASAP7_75t_L /s// DFFHQNx1_ASAP7_75t_SL /' $(FINAL_DEF) > $(KIT_CHECKS_DIR)/banned_flop.def
+	@if python3 scripts/eco_checks.py --only banned --def $(KIT_CHECKS_DIR)/banned_flop.def \
+	    --dont-use $(KIT_UPDATE_DIR)/dont_use.txt > $(KIT_CHECKS_DIR)/banned_flop.log 2>&1; then \
+	  echo "FAIL banned_flop: the check passed on a bad input"; exit 1; \
+	else \
+	  echo "PASS banned_flop: the check fails as it must ($$(grep -m1 '^FAIL' $(KIT_CHECKS_DIR)/banned_flop.log))"; \
+	fi
+
+check-floorplan-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --floorplan $(dir $(FINAL_DEF))2_floorplan.def \
+	  --config flow/config.mk $(if $(filter leech_dsc_8k120,$(LEVEL)),--config flow/config_8k120.mk)
