@@ -73,6 +73,9 @@ export PLACE_SETUP_MARGIN = 20
 # no threshold swaps in repair: with them the placed block went from 3% to 20% SLVT, against 15% at
 # the first closure; by sizes and buffers alone it met the clock with 8%
 export PLACE_REPAIR_ARGS ?= -skip_vt_swap
+# the released block's floorplan and placement repairs ran without the flow's bars, and its layout is kept
+# as signed off
+export HOOK_DONT_USE ?= 0
 
 # clock tree
 # the stock repair after the tree would run on port budgets from the ideal clock, so the hook reads the

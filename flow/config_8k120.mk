@@ -10,3 +10,6 @@ export CORE_HEIGHT_UM = 228.960
 # update's bans and its extraction rules go on the stock flow's command line (flow/Makefile)
 export KIT_UPDATE_DIR = $(PROJECT_DIR)/build/kit_update
 export LAYER_PARASITICS_FILE = $(KIT_UPDATE_DIR)/layer_rc.tcl
+
+# floorplan and placement repairs within the bars, the kit update's included
+export HOOK_DONT_USE = 1

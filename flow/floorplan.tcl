@@ -5,6 +5,12 @@ set db [ord::get_db]
 
 check_sdc_matches $::env(FUNC_SDC_FILE)
 
+# the stock floorplan step repairs setup, threshold swaps included, without loading the bars, so flops
+# could become SLVT. HOOK_DONT_USE sets them here, before that repair
+if { $::env(HOOK_DONT_USE) } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 # cell area after the scan swap
 set cell_area 0.0
 set macro_area 0.0

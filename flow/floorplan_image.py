@@ -229,13 +229,18 @@ for name, unit in cell_unit.items():
 core_frame.insert(core_region)
 die_frame.insert(die_polygon)
 
-# macros named by their bank
+# macros named by their bank, and by their engine where there are two
+engine_count = len({match.group(1) for match in (re.search(r"u_engine\\?\[(\d+)\\?\]", name) for name in macros)
+                    if match})
 for name in macros:
     box = cell_box(name)
     macro_shapes.insert(box)
     plain = name.replace("\\", "")
     bank = re.search(r"u_bank\[(\d+)\]", plain)
+    engine = re.search(r"u_engine\[(\d+)\]", plain)
     short = f"lb{bank.group(1)}" if bank else "rb" if "u_rate_buffer" in plain else plain.split(".")[-3]
+    if engine and engine_count > 1:
+        short = f"{short}\ne{engine.group(1)}"
     text = db.Text(short, db.Trans(box.center()))
     text.halign = db.HAlign.HAlignCenter
     text.valign = db.VAlign.VAlignCenter
@@ -266,9 +271,12 @@ for name, x0, y0, x1, y1 in pins:
 
 # picture frame and pixel scale
 die_box = die_polygon.bbox()
-frame = db.Box(die_box.left - um(40), die_box.bottom - um(16), die_box.right + um(130), die_box.top + um(12))
+# the pin labels and the legend take a fixed width in pixels whatever the die's size
+left_pixels, right_pixels = 140, 480
+pixel = die_box.width() / (width - left_pixels - right_pixels)
+frame = db.Box(round(die_box.left - left_pixels * pixel), round(die_box.bottom - 70 * pixel),
+               round(die_box.right + right_pixels * pixel), die_box.top + um(12))
 height = round(width * frame.height() / frame.width())
-pixel = frame.width() / width
 
 
 def label(string, x, y, halign=db.HAlign.HAlignLeft, valign=db.VAlign.VAlignCenter):
@@ -310,7 +318,10 @@ y -= 34 * pixel
 macro_shapes.insert(db.Box(round(x), round(y - swatch / 2), round(x + swatch), round(y + swatch / 2)))
 label("macros (fakeram_256x64)", x + swatch + 8 * pixel, y)
 y -= 22 * pixel
-label("lb0-lb9 line buffer, rb rate buffer", x + swatch + 8 * pixel, y)
+label("lb line-buffer bank, rb rate buffer", x + swatch + 8 * pixel, y)
+if engine_count > 1:
+    y -= 22 * pixel
+    label("e0, e1 engine", x + swatch + 8 * pixel, y)
 y -= 34 * pixel
 label("pins", x, y)
 for group, (string, _, _) in enumerate(pin_groups):

@@ -16,6 +16,13 @@ proc placed_summary { label } {
 # paths need their drivers sized before the clock tree is built
 estimate_parasitics -placement
 placed_summary "setup before repair"
+# the stock detailed placement step loads no bars, so the repair here would use barred cells (the xp5
+# XOR2 and XNOR2 in the released block, which the kit-update ECO swaps). HOOK_DONT_USE sets them. they
+# hold the scan flops too, which this repair is meant to size, so their LVT sizes are let through
+if { $::env(HOOK_DONT_USE) } {
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use {SDFH*_ASAP7_75t_L SDFL*_ASAP7_75t_L}
+}
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 {*}$::env(PLACE_REPAIR_ARGS)
 detailed_placement
 check_placement
