@@ -36,12 +36,15 @@ include eco/eco.mk
 include tests/mutants/mutants.mk
 include tests/fifo/fifo.mk
 include tests/reset/reset.mk
+include tests/review/review.mk
 
 # cores of the sign-off command's runs; empty lets it choose
 SIGNOFF_CORES ?=
 SIGNOFF = signoff run signoff/$(LEVEL).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 JOBS ?= 4
 PLACED_DEF = $(LEVEL_FLOW_RESULTS)/3_place.def
+
+SIGNOFF_ECO = signoff run signoff/leech_dsc_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 .PHONY: all model bench bench-two signoff-function place layout image picture picture-routed check-floorplan early ci signoff clean
 
@@ -126,15 +129,34 @@ picture-floorplan: layout
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(LEVEL_BUILD)/signoff/early
 
+# the early check on the synthesized netlist, for a level that CI does not place (no taps are judged)
+.PHONY: early-synth early-eco early-8k120 signoff-function-8k120
+early-synth: synth
+	$(SIGNOFF) --early $(SYNTH_NETLIST) --out $(LEVEL_BUILD)/signoff/early_synth
+
+early-8k120:
+	$(MAKE) early-synth LEVEL=leech_dsc_8k120
+
+early-eco: synth
+	$(SIGNOFF_ECO) --early $(SYNTH_NETLIST) --out build/signoff/early_eco
+
+signoff-function-8k120:
+	$(MAKE) signoff-function LEVEL=leech_dsc_8k120
+
 # what CI runs at every landing: three lanes side by side, each running its steps one after another with
-# their thread counts fixed (sign-off 6 cores, layout 8, the other checks 1 or 2), so that results repeat and the
-# whole stays within 15 cores. a lane runs each of its steps even after one fails, and fails at its end; the
-# time of each step goes to build/ci/times.txt
-CI_SIGNOFF_CORES ?= 6
-CI_LANE_function = signoff-function
-CI_LANE_layout = place equiv-placed early check-floorplan scan-shift scan-shift-bad
+# their thread counts fixed, so that results repeat and the whole stays near 15 cores. the function lane runs
+# the sign-off command's function checks of the block and of the 8K120 derivative (6 cores), the layout lane
+# places the block (8 threads) and checks it, and the checks lane runs the own checks (1 or 2 cores), then
+# synthesizes the derivative and runs its early check (4 cores). every level gets signoff run --early: the
+# block on its placed DEF, the ECO and the derivative on their synthesized netlists. a lane runs each of its
+# steps even after one fails, and fails at its end; the time of each step goes to build/ci/times.txt
+CI_CORES_function = 6
+CI_CORES_layout = 6
+CI_CORES_checks = 4
+CI_LANE_function = signoff-function signoff-function-8k120
+CI_LANE_layout = place equiv-placed early check-floorplan scan-shift scan-shift-bad early-eco
 CI_LANE_checks = xcheck xcheck-bad reset-formal reset-formal-bad fifo-formal fifo-formal-bad mutant-proofs \
-  mutant-proofs-bad kit-update kit-check kit-check-bad
+  mutant-proofs-bad kit-update kit-check kit-check-bad review-bench review-queue review-queue-bad early-8k120
 CI_TIMES = build/ci/times.txt
 
 .PHONY: ci ci-lane-function ci-lane-layout ci-lane-checks
@@ -147,7 +169,7 @@ ci:
 # $(call ci_lane,LANE) runs the lane's steps
 ci_lane = failed=""; for step in $(CI_LANE_$(1)); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) -j1 $$step SIGNOFF_CORES=$(CI_SIGNOFF_CORES); then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  if $(MAKE) -j1 $$step SIGNOFF_CORES=$(CI_CORES_$(1)); then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
 	  echo "$(1) $$step $$(( $$(date +%s) - start )) $$result" >> $(CI_TIMES); \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci lane $(1) failed:$$failed"; exit 1; fi
@@ -167,7 +189,6 @@ ci-lane-checks:
 # runs/signoff.csv.
 SIGNOFF_LEVELS ?= leech_dsc leech_dsc_eco leech_dsc_8k120
 SIGNOFF_ARGS ?=
-SIGNOFF_ECO = signoff run signoff/leech_dsc_eco.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 ECO_CHECKS_DIR = build/checks_eco
 ECO_FINAL = build/eco/results/6_final
 
@@ -175,7 +196,8 @@ ECO_FINAL = build/eco/results/6_final
 LEVEL_CHECKS_leech_dsc = scan-shift-final final-checks xcheck hold-report shift-crossing shift-crossing-bad \
   equiv-final equiv-final-bad
 LEVEL_CHECKS_leech_dsc_8k120 = scan-shift-final final-checks xcheck hold-report shift-crossing equiv-final \
-  equiv-final-bad check-floorplan-final banned-cells banned-cells-bad
+  equiv-final-bad check-floorplan-final banned-cells banned-cells-bad review-bench review-bench-bad review-queue \
+  review-queue-bad
 
 .PHONY: signoff signoff-leech_dsc signoff-leech_dsc_8k120 signoff-leech_dsc_eco signoff-level
 signoff:

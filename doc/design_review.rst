@@ -206,3 +206,76 @@ Cases raised later
        pixels are matched a cycle early from its two candidate
        reconstructions.
      - The ICH unit bench (tests/unit) and ``ich_palette`` in ``test=ich``.
+
+Findings on the two-engine derivative
+-------------------------------------
+
+The plan's section on the 8K120 derivative was reviewed once more against the
+requirements. Rows D1, D3 and D4 are cases that the released specification
+already settles and that are tested again at two engines. The runs named
+``review_d1`` to ``review_d3`` are those of the derivative's extra testbench
+(``tests/review/README.rst``), which sign-off counts for coverage and
+mutants, and the review cases are in ``tests/cases/two_engines``. Every
+locked testbench run also passes at two engines (``make bench-two``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - The plan gave rate-buffer writes only even cycles, 64 bits a group,
+       while a noisy stretch after flat content codes 120 to 176 bits a
+       group. After 20 groups of 120 bits, 1,120 bits have nowhere to go.
+     - As in C1 and C3: completed words wait in a six-word write queue with
+       priority at the macro, reads take the other cycles, and each
+       substream region is bounded.
+     - ``test=store`` at two engines and ``review_d1`` on
+       ``review_flat_noisy`` (flat, then noise at 10.0 bits a pixel, the
+       highest rate accepted), every output word against the model. The
+       write queue's highest level, from the probe run ``make
+       review-queue``, is 4 of 6 words in ``review_d1`` and 3 in
+       ``test=store``, in each engine.
+   * - D2
+     - serious
+     - The derivative had no permitted way to change its RTL or its locked
+       testbench. A fault in which ``in_ready`` consults the wrong engine's
+       rate buffer needs a test that holds one rate buffer near its bound
+       while the other is nearly empty.
+     - The derivative is a configuration of the one RTL (the specification,
+       Two-engine derivative). Tests that the locked testbench cannot load
+       go into new cases and an extra testbench of the derivative.
+     - ``review_d2`` on ``review_one_slice``: one slice noisy and the other
+       flat under a stalled link, then swapped; the noisy region reaches 55
+       words and the flat ones 11. The mutants ``ready0`` and ``ready1``
+       (``in_ready`` on one rate buffer only) pass all twelve locked runs
+       and fail ``review_d2`` (``make review-bench-bad``). Sign-off's
+       mutants on the derivative.
+   * - D3
+     - minor
+     - Back-to-back small frames with ``out_ready`` low: the PPS of frame
+       f+2 could overwrite the stored PPS before frame f+1 is sent.
+     - ``in_ready`` stays low after a PPS's eighth word until the previous
+       frame has left the engines and the PPS has gone to the output (the
+       interface description, Two-engine build).
+     - ``review_d3`` on ``review_pps_pair``: two small frames with
+       different PPS while the output is stalled, every output word
+       checked, then a link reset with full rate buffers. Three mutants
+       that forward the PPS too early pass every locked run and fail
+       ``review_d3``.
+   * - D4
+     - minor
+     - A core reset pulse of 0.5 ns gives an internal reset of 1.75 to
+       3.0 ns, which a two-flop synchronizer on the 2.5 ns link clock misses
+       in about 30% of phases, leaving the FIFO's pointers apart.
+     - As in C4: the link FIFO clears its pointers by a request held until
+       the other side acknowledges it, proved for a reset of any length.
+     - The FIFO's formal checks in CI (``make fifo-formal``), and
+       ``test=core_reset``, ``test=link_reset``, ``test=reset_edge`` and
+       ``test=reset_pairs`` at two engines, which also passed with seeds 1
+       to 20 (restarts of 15 to 17 link cycles against a bound of 19).

@@ -359,8 +359,10 @@ the right-column word that follows until the right engine has room.
 
 After the eighth word of an accepted PPS, ``in_ready`` stays low until both
 engines are idle, the output muxer has passed the last coded word of both
-columns of the previous frame to the link FIFO, and the eight PPS words have
-been written into the link FIFO.
+columns of the previous frame to the link FIFO, and the eighth PPS word has
+been loaded into the output muxer's register. When the first data word of the
+next frame is taken, up to 18 output words of the previous frame and its PPS
+can still be in the block, and they leave before any word of the new frame.
 
 Output words
 ~~~~~~~~~~~~

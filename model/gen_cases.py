@@ -456,6 +456,40 @@ def case_ich_palette():
     return ENGINES, words
 
 
+# cases of the two-engine review, written only for a two-engine build
+
+def case_review_flat_noisy():
+    # each line of both slices starts flat, so that the quantizer is low when the noise begins
+    rng = Rng(0xC001)
+    picture = Picture(3072, 4, 10)
+    column = picture.width // 2 // ENGINES
+    for e in range(ENGINES):
+        left = e * column
+        paint_flat(picture, left, left + 288, rng)
+        paint_noise(picture, left + 288, left + column, rng)
+    return ENGINES, frame_words(rng, picture, False, 160, 2)
+
+
+def case_review_one_slice():
+    # the right slice noisy and the left one flat, then the other way round
+    rng = Rng(0xC002)
+    words = []
+    for noisy in (1, 0):
+        picture = Picture(1536, 8, 10)
+        column = picture.width // 2 // ENGINES
+        for e in range(ENGINES):
+            painter = paint_noise if e == noisy else paint_flat
+            painter(picture, e * column, (e + 1) * column, rng)
+        words += frame_words(rng, picture, False, 160, 8)
+    return ENGINES, words
+
+
+def case_review_pps_pair():
+    words = mixed_case(0xC003, 10, False, 160, 192, 4, 2, 8192)
+    words += mixed_case(0xC004, 8, True, 96, 288, 4, 4, 4096)
+    return ENGINES, words
+
+
 CASES = [
     ("workload", case_workload),
     ("f422_8", case_f422_8),
@@ -471,6 +505,12 @@ CASES = [
     ("chroma_flat", case_chroma_flat),
     ("store_bound", case_store_bound),
     ("ich_palette", case_ich_palette),
+]
+
+REVIEW_CASES = [
+    ("review_flat_noisy", case_review_flat_noisy),
+    ("review_one_slice", case_review_one_slice),
+    ("review_pps_pair", case_review_pps_pair),
 ]
 
 
@@ -559,7 +599,8 @@ def main():
     parser.add_argument("--only", metavar="NAME", action="append", help="generate this case only")
     parser.add_argument("--out", metavar="DIR", help="case folder")
     parser.add_argument("--engines", type=int, choices=(1, 2), default=1,
-                        help="NUM_ENGINES of the build (default 1; 2 writes into tests/cases/two_engines)")
+                        help="NUM_ENGINES of the build (default 1; 2 writes into tests/cases/two_engines, "
+                             "with the review cases)")
     args = parser.parse_args()
     global ENGINES
     ENGINES = args.engines
@@ -573,7 +614,7 @@ def main():
     if args.trace:
         os.makedirs(args.trace, exist_ok=True)
     start = time.time()
-    for name, build in CASES:
+    for name, build in CASES + (REVIEW_CASES if ENGINES == 2 else []):
         if args.only and name not in args.only:
             continue
         engines, words = build()

@@ -114,3 +114,14 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# the review runs of the derivative (rows D1 to D3), which need cases that the locked testbench does not load:
+# the testbench with three more runs, generated from it by tests/review/make_review_bench.py. counted for
+# coverage and mutants, not at a release
+[[extra_bench]]
+top = "leech_dsc_review_tb"
+files = ["tests/review/leech_dsc_review_tb.sv"]
+inc = []
+plusargs = ["+test=review_d1 +cases=tests/cases/two_engines", "+test=review_d2 +cases=tests/cases/two_engines", "+test=review_d3 +cases=tests/cases/two_engines"]
+defines = ["LEECH_DSC_ENGINES=2"]
+timescale = "1ns/1ps"
