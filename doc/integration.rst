@@ -305,6 +305,23 @@ apply. Both sets use the same cell and library names, so a top reads one set
 or the other. Kit update: timing cost gives what the update cost. For the
 ECO's sign-off verdict and figures, see the README's targets table.
 
+8K120 derivative
+----------------
+
+The two-engine derivative ``leech_dsc_8k120`` (release 2.0, in progress) is
+the same RTL with two engines, for 8K at 120 frames a second. It keeps the
+cell name ``leech_dsc``, every port, the pin edges and the L shape with the
+notch at the northeast, and is built on the updated kit from synthesis on.
+Its outline is larger: the die is 370.656 x 233.28 um (86,466.6 um2), with
+the notch from (224.10, 130.14) um, and its core is 366.336 x 228.96 um
+(the specification, Two-engine derivative). It has 12 macros. The
+interface description (Two-engine build) gives what differs at the ports:
+the input word order, the slots of ``in_ready`` and the interleaving of the
+two slices on the output, tagged by ``out_slice``.
+
+The derivative is not signed off, and no hand-off views of it have been
+written. Nothing else in these notes is a figure of the derivative.
+
 Open items
 ----------
 
