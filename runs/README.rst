@@ -30,6 +30,9 @@ r14 B   d95945a    GDS                 +25.6 final     0            +9.2       n
 r14 C   d95945a    GDS, part sign-off  +50.1 sign-off  0            +3.8       not read    0      23,911
 r14 D   d95945a    global route        stopped         -            -          not read    -      -
 r15     749f8c8    clean sign-off      +54.7 sign-off  0            +8.8       0 (real)    0      23,913
+r16     54f32ce    synthesis (8K120)   -74.4 ideal     -            not run    not run     no     33,864
+r17 A   54f32ce    GDS (8K120)         +27.2 final     0            +2.6       not read    0      not read
+r17     f53eaf0    GDS, sign-off       +38.7 sign-off  0            +2.7       0 (real)    0      39,926
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
@@ -73,6 +76,12 @@ its DRC count is the router's.
   region options of d95945a given to make. None was kept.
 - r15_release.rst: ``make signoff`` of both levels from a clean checkout of
   749f8c8 in one run, the views and the release runs: release 1.1.
+- r16_8k120_synthesis.rst: the first synthesis of the two-engine derivative
+  (level ``leech_dsc_8k120``) on the updated kit, counted by unit, and its
+  frozen outline.
+- r17_8k120_first_pass.rst: the derivative's first layout and whole
+  sign-off (8K120, in both modes), with attempt A, whose repairs used banned
+  cells, and the project's checks of the routed layout.
 
 Sign-off command, partial runs
 ------------------------------
