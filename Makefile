@@ -210,7 +210,7 @@ signoff-leech_dsc signoff-leech_dsc_8k120:
 
 signoff-level: layout
 	$(SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) $(LEVEL_CHECKS_$(LEVEL)) || status=1; \
+	  $(MAKE) -k $(LEVEL_CHECKS_$(LEVEL)) || status=1; \
 	  exit $$status
 
 signoff-leech_dsc_eco:

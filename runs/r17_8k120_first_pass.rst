@@ -124,4 +124,28 @@ first packer stuck inactive (``rtl/entropy_enc.v``, line 46). Both are open
 Project checks
 --------------
 
-@CHECKS@
+The project's checks of the routed layout ran after the sign-off, at the
+same commit (``make signoff-level``), and passed, each own check with its bad
+input refused::
+
+    SCAN PASS: 8 chains, 24785 scan flops
+    XCHECK PASS: 117 core and 51 link cycles after reset, no unknown control output
+    clock_gating_pct 87.8 >=85 PASS
+    slvt_count_pct 8.2 <=25 PASS
+    hold buffers: 4069 (1153 from the repair after the tree, 2916 from global route), 1.8% of 222067 core cells
+    PASS hold into scan_lockup_0: 12.8 ps, u_link_fifo.wr_ack$_DFF_P_/QN to scan_lockup_0/D
+    PASS placed.json: exit 0, verdict EQUIVALENT, 1040 compare points, 0 differences, expected equivalent
+    PASS placed.json: exit 1, verdict NOT-EQUIVALENT, 1040 compare points, 1 differences, expected different
+    floorplan check: PASS    (utilization 52.2% at the floorplan, 12 macros, chains of 3,098 and 3,099)
+    PASS banned masters: 0 instances of the 35 banned masters
+    PASS SLVT share: 18,304 of 223,562 standard cells (8.2%), limit 25%
+
+The bad input of the banned-cell check renamed a plain flip-flop, which the
+routed DEF no longer holds after the scan swap, so the check passed on it and
+the target failed. The bad input now renames a scan flop and fails if there
+is none to rename; it was refused on the same DEF (``FAIL banned masters: 1
+instances ... SDFHx1_ASAP7_75t_SL 1``). Because the level's checks stopped at
+that target, the floorplan check on the routed DEF, the banned-cell bad
+input and the review runs (``review-bench`` with its 12 bad inputs,
+``review-queue`` with its 2) were run again by hand on the same layout, and
+passed. The level's checks now run on after a failure (``make -k``).

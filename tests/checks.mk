@@ -114,7 +114,7 @@ path-report:
 	head -40 $(PATH_REPORT_DIR)/unit_nets.rpt
 
 # the derivative's routed layout against the kit update's bans and its SLVT cap, and the floorplan check on
-# the routed DEF. the bad input renames one flip-flop of the routed DEF to its banned SLVT twin.
+# the routed DEF. the bad input renames one scan flop of the routed DEF to its banned SLVT twin.
 KIT_CHECKS_DIR = $(CHECKS_DIR)/kit
 
 .PHONY: banned-cells banned-cells-bad check-floorplan-final
@@ -123,7 +123,9 @@ banned-cells: $(FINAL_DEF)
 
 banned-cells-bad: $(FINAL_DEF)
 	mkdir -p $(KIT_CHECKS_DIR)
-	sed '0,/ DFFHQNx1_ASAP7_75t_L /s// DFFHQNx1_ASAP7_75t_SL /' $(FINAL_DEF) > $(KIT_CHECKS_DIR)/banned_flop.def
+	sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_SL /' $(FINAL_DEF) > $(KIT_CHECKS_DIR)/banned_flop.def
+	@grep -q ' SDFHx1_ASAP7_75t_SL ' $(KIT_CHECKS_DIR)/banned_flop.def || \
+	  { echo "FAIL banned_flop: no scan flop to rename in $(FINAL_DEF)"; exit 1; }
 	@if python3 scripts/eco_checks.py --only banned --def $(KIT_CHECKS_DIR)/banned_flop.def \
 	    --dont-use $(KIT_UPDATE_DIR)/dont_use.txt > $(KIT_CHECKS_DIR)/banned_flop.log 2>&1; then \
 	  echo "FAIL banned_flop: the check passed on a bad input"; exit 1; \
