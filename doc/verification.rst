@@ -20,6 +20,10 @@ target                      passes when
 ==========================  ====================================================
 
 The simulator command lines come from the tool include (see ``tools/``).
+With ``LEVEL=leech_dsc_8k120`` both checks run on the two-engine derivative,
+the reset check on the RTL with the level's define and the scan shift test on
+the derivative's netlist, and their files go to
+``build/leech_dsc_8k120/checks``.
 
 Reset check
 -----------

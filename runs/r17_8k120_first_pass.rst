@@ -136,7 +136,7 @@ input refused::
     PASS hold into scan_lockup_0: 12.8 ps, u_link_fifo.wr_ack$_DFF_P_/QN to scan_lockup_0/D
     PASS placed.json: exit 0, verdict EQUIVALENT, 1040 compare points, 0 differences, expected equivalent
     PASS placed.json: exit 1, verdict NOT-EQUIVALENT, 1040 compare points, 1 differences, expected different
-    floorplan check: PASS    (utilization 52.2% at the floorplan, 12 macros, chains of 3,098 and 3,099)
+    floorplan check: PASS
     PASS banned masters: 0 instances of the 35 banned masters
     PASS SLVT share: 18,304 of 223,562 standard cells (8.2%), limit 25%
 
