@@ -33,6 +33,7 @@ r15     749f8c8    clean sign-off      +54.7 sign-off  0            +8.8       0
 r16     54f32ce    synthesis (8K120)   -74.4 ideal     -            not run    not run     no     33,864
 r17 A   54f32ce    GDS (8K120)         +27.2 final     0            +2.6       not read    0      not read
 r17     f53eaf0    GDS, sign-off       +38.7 sign-off  0            +2.7       0 (real)    0      39,926
+r18     9080a31    clean sign-off      +54.7 sign-off  0            +8.8       0 (real)    0      23,913
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
@@ -82,6 +83,9 @@ its DRC count is the router's.
 - r17_8k120_first_pass.rst: the derivative's first layout and whole
   sign-off (8K120, in both modes), with attempt A, whose repairs used banned
   cells, and the project's checks of the routed layout.
+- r18_one_engine.rst: the one-engine levels built and signed off again from a
+  clean checkout of 9080a31, with the derivative's RTL and flow changes in:
+  the same netlist and figures as r15.
 
 Sign-off command, partial runs
 ------------------------------

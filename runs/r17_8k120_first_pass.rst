@@ -114,7 +114,7 @@ The worst setup path is in engine 0's color history
 (``group_least[171]`` to ``best_pixels[65]``, +38.7 ps at SS). The worst
 hold is +2.7 ps at FF, 4.5 ps less than at the flow's final report
 (+7.2 ps); it is the thinnest figure of the run. The workload's power is 37% above the block's
-86.1 mW, mostly in the twelve macros.
+86.1 mW; 63.66 mW of it is in the twelve macros.
 
 Two mutants survived: ``push_count > 3'd3`` stuck at 1 in a rate buffer's
 request logic (``rtl/rate_buffer.v``, line 124), and the reset of engine 0's
@@ -147,5 +147,5 @@ is none to rename; it was refused on the same DEF (``FAIL banned masters: 1
 instances ... SDFHx1_ASAP7_75t_SL 1``). Because the level's checks stopped at
 that target, the floorplan check on the routed DEF, the banned-cell bad
 input and the review runs (``review-bench`` with its 12 bad inputs,
-``review-queue`` with its 2) were run again by hand on the same layout, and
+``review-queue`` with its 2) were run again on their own on the same layout, and
 passed. The level's checks now run on after a failure (``make -k``).
