@@ -55,3 +55,7 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 5940
+
+[[goal]]
+figure = "die_area_um2"
+max = 86467
