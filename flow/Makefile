@@ -16,11 +16,14 @@ ifeq ($(LEVEL),leech_dsc_8k120)
 KIT_UPDATE_DIR = $(PROJECT_DIR)/build/kit_update
 include $(KIT_UPDATE_DIR)/dont_use.mk
 LEVEL_DONT_USE = $(or $(KIT_DONT_USE),$(error no bans in $(KIT_UPDATE_DIR)/dont_use.mk))
-LEVEL_ORFS_ARGS = RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
+LEVEL_ORFS_ARGS = RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules SIGNOFF_RCX_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
 endif
 
+# the open extractor, for the derivative's figures on sign-off's extraction
+EXTRACT_EXE ?= $(shell command -v openroad)
+
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) \
-  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) LEVEL=$(LEVEL) \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) EXTRACT_EXE=$(EXTRACT_EXE) LEVEL=$(LEVEL) \
   DONT_USE_CELLS='$(strip $(BASE_DONT_USE) $(LEVEL_DONT_USE))' $(LEVEL_ORFS_ARGS)
 RESULTS ?= $(WORK_HOME)/results/asap7/leech_dsc/base
 REPORTS = $(WORK_HOME)/reports/asap7/leech_dsc/base

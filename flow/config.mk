@@ -40,6 +40,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # macros
 export MACRO_CHANNEL_UM = 16
 export MACRO_KEEPOUT_UM = 14
+# engine 0's rate buffer on the north edge (two engines only)
+export RATE_BUFFER_NORTH ?= 0
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -5,3 +5,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file join $::env(RESULTS_DIR) 6_final.spef]
 }
 stage_figures 6_final
+
+# the derivative's figures on sign-off's extraction as well, which its hold repair after routing uses
+if { [info exists ::env(SIGNOFF_RCX_RULES)] && $::env(SIGNOFF_RCX_RULES) ne "" } {
+  signoff_parasitics 6_final_signoff
+  stage_figures 6_final_signoff
+}

@@ -43,7 +43,11 @@ place_bank_row [lrange $banks $row_length end] $x0 $y0
 # rate buffers under the notch edge, against the east edge, pins facing the output logic
 set rate_y [expr { $y0 + [snap [expr { $yn - $y0 - $ram_height }] $row_height] }]
 set rates [find_macros_by fakeram_256x64 {\.u_rate_buffer\.u_ram\.u_macro$}]
-if { [llength $rates] == 2 } {
+if { [llength $rates] == 2 && $::env(RATE_BUFFER_NORTH) } {
+  # engine 0's rate buffer on the north edge against the notch's west wall, beside its entropy coder,
+  # pins facing west to the coder's logic
+  place_ram [lindex $rates 0] [expr { $xn - $ram_width }] $top_y R0
+} elseif { [llength $rates] == 2 } {
   place_ram [lindex $rates 0] [expr { $x1 - 2 * $ram_width - $channel }] $rate_y MY
 }
 place_ram [lindex $rates end] [expr { $x1 - $ram_width }] $rate_y R0

@@ -83,3 +83,21 @@ proc stage_figures { stage } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   sta::redirect_file_end
 }
+
+# the routed design extracted as sign-off extracts it, by the open extractor (flow/signoff_extract.tcl), and
+# read for both corners
+set ::stage_report_dir [file dirname [info script]]
+
+proc signoff_parasitics { name } {
+  set def [file join $::env(RESULTS_DIR) $name.def]
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  set log [file join $::env(LOG_DIR) $name.log]
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_RULES=$::env(SIGNOFF_RCX_RULES) \
+    $::env(EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) [file join $::stage_report_dir signoff_extract.tcl] \
+    > $log 2>@1
+  foreach corner { slow fast } {
+    read_spef -corner $corner $spef
+  }
+  file delete $def
+}
