@@ -32,11 +32,13 @@ FLOW_MAKE = $(MAKE) -C flow LEVEL=$(LEVEL) WORK_HOME=$(abspath $(LEVEL_FLOW)) \
 include tools/tools.mk
 include tests/checks.mk
 include eco/kit.mk
+include tests/top/top.mk
 include eco/eco.mk
 include tests/mutants/mutants.mk
 include tests/fifo/fifo.mk
 include tests/reset/reset.mk
 include tests/review/review.mk
+include tests/test_reset/test_reset.mk
 
 # cores of the sign-off command's runs; empty lets it choose
 SIGNOFF_CORES ?=
@@ -86,7 +88,10 @@ image: place
 # clock tree, routing, final report and GDS. a finished layout stands while the content of its inputs (the
 # netlist, the flow's scripts and settings, the constraints and, for the derivative, the kit update) is the
 # same, so that a later call (views, sign-off) never rewrites files that a running check reads
-LAYOUT_INPUTS = $(SYNTH_NETLIST) $(sort $(wildcard flow/*.tcl flow/*.mk flow/Makefile constraints/*.sdc)) \
+# the scripts that no stage sources (views, checks and reports of the finished layout) are left out
+LAYOUT_AFTER_SCRIPTS = flow/views.tcl flow/final_checks.tcl flow/hold_report.tcl flow/shift_crossing.tcl flow/path_lengths.tcl
+LAYOUT_INPUTS = $(SYNTH_NETLIST) \
+  $(sort $(filter-out $(LAYOUT_AFTER_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk flow/Makefile constraints/*.sdc))) \
   $(if $(LEVEL_DONT_USE_FILE),$(addprefix $(KIT_UPDATE_DIR)/,dont_use.txt layer_rc.tcl rcx_patterns.rules))
 LAYOUT_STAMP = $(FLOW_RESULTS)/layout_inputs.sha256
 layout_sum = cat $(LAYOUT_INPUTS) | sha256sum | cut -d' ' -f1
@@ -99,14 +104,38 @@ layout: synth $(LEVEL_DONT_USE_FILE)
 	  $(layout_sum) > $(LAYOUT_STAMP); \
 	fi
 
-# hand-off views of the routed block and of its kit-update ECO
-.PHONY: views
-views: layout
+# hand-off views of every level: the routed block and its kit-update ECO, then the 8K120 derivative.
+# LEVEL=leech_dsc_8k120, or views-8k120, writes the derivative's alone
+.PHONY: views views-block views-8k120 views-level
+ifeq ($(LEVEL),leech_dsc)
+views: views-block
+	$(MAKE) views-8k120
+else
+views: views-level
+endif
+
+views-block: layout
 	$(MAKE) -C flow views NUM_CORES=$(JOBS)
 	$(MAKE) kit-update eco
 	$(MAKE) -C flow views NUM_CORES=$(JOBS) RESULTS=$(abspath build/eco/results/asap7/leech_dsc/eco) \
 	  VIEWS=$(abspath build/eco/views) VIEW_LOGS=$(abspath build/eco/logs/views) \
 	  VIEW_RCX_RULES=$(abspath build/kit_update/rcx_patterns.rules)
+
+views-8k120:
+	$(MAKE) views-level LEVEL=leech_dsc_8k120
+
+# the views of a level from its own flow folder, with the kit update's extraction rules where the level has
+# them. a layout whose stamp matches is used as it is, because the layout target would first synthesize again
+# wherever a source is newer than the netlist, as after every checkout
+VIEW_LEVEL_LOGS = $(abspath $(LEVEL_FLOW)/logs/views)
+views-level:
+	@if [ -f $(FLOW_RESULTS)/6_final.gds ] && [ "$$(cat $(LAYOUT_STAMP) 2>/dev/null)" = "$$($(layout_sum))" ]; then \
+	  echo "views of $(LEVEL): the finished layout stands"; \
+	else \
+	  $(MAKE) layout; \
+	fi
+	$(FLOW_MAKE) views NUM_CORES=$(JOBS) VIEW_LOGS=$(VIEW_LEVEL_LOGS) VIEW_SDC=$(VIEW_LEVEL_LOGS)/views_func.sdc \
+	  $(if $(LEVEL_DONT_USE_FILE),VIEW_RCX_RULES=$(abspath $(KIT_UPDATE_DIR)/rcx_patterns.rules))
 
 check-floorplan: place
 	$(FLOW_MAKE) check
@@ -156,7 +185,8 @@ CI_CORES_checks = 4
 CI_LANE_function = signoff-function signoff-function-8k120
 CI_LANE_layout = place equiv-placed early check-floorplan scan-shift scan-shift-bad early-eco
 CI_LANE_checks = xcheck xcheck-bad reset-formal reset-formal-bad fifo-formal fifo-formal-bad mutant-proofs \
-  mutant-proofs-bad kit-update kit-check kit-check-bad review-bench review-queue review-queue-bad early-8k120
+  mutant-proofs-bad kit-update kit-check kit-check-bad review-bench review-queue review-queue-bad early-8k120 \
+  test-reset-bench test-reset-bench-bad
 CI_TIMES = build/ci/times.txt
 
 .PHONY: ci ci-lane-function ci-lane-layout ci-lane-checks
@@ -197,7 +227,7 @@ LEVEL_CHECKS_leech_dsc = scan-shift-final final-checks xcheck hold-report shift-
   equiv-final equiv-final-bad
 LEVEL_CHECKS_leech_dsc_8k120 = scan-shift-final final-checks xcheck hold-report shift-crossing equiv-final \
   equiv-final-bad check-floorplan-final banned-cells banned-cells-bad review-bench review-bench-bad review-queue \
-  review-queue-bad
+  review-queue-bad test-reset-bench test-reset-bench-bad
 
 .PHONY: signoff signoff-leech_dsc signoff-leech_dsc_8k120 signoff-leech_dsc_eco signoff-level
 signoff:
