@@ -125,3 +125,14 @@ inc = []
 plusargs = ["+test=review_d1 +cases=tests/cases/two_engines", "+test=review_d2 +cases=tests/cases/two_engines", "+test=review_d3 +cases=tests/cases/two_engines"]
 defines = ["LEECH_DSC_ENGINES=2"]
 timescale = "1ns/1ps"
+
+# one-edge core resets with test_mode high, as a tester gives them with the synchronizer bypassed: the
+# testbench with one more run, generated from it by tests/test_reset/make_test_reset_bench.py. counted for
+# coverage and mutants, not at a release
+[[extra_bench]]
+top = "leech_dsc_test_reset_tb"
+files = ["tests/test_reset/leech_dsc_test_reset_tb.sv"]
+inc = []
+plusargs = ["+test=tester_reset +cases=tests/cases/two_engines"]
+defines = ["LEECH_DSC_ENGINES=2"]
+timescale = "1ns/1ps"
