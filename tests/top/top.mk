@@ -1,0 +1,28 @@
+# top-level trial of a level's hand-off views: the abstract and the SS and FF models in a top with the block
+# as a macro, every block pin routed to a top pin, the router's DRC, setup at SS and hold at FF against the
+# port budgets. TRIAL_LEVEL names the level (leech_dsc, leech_dsc_eco or leech_dsc_8k120) and TRIAL_VIEWS
+# its views folder
+TRIAL_LEVEL ?= $(LEVEL)
+TRIAL_VIEWS_leech_dsc = build/flow/views
+TRIAL_VIEWS_leech_dsc_eco = build/eco/views
+TRIAL_VIEWS_leech_dsc_8k120 = build/leech_dsc_8k120/flow/views
+TRIAL_VIEWS ?= $(TRIAL_VIEWS_$(TRIAL_LEVEL))
+TRIAL_DIR ?= build/top_trial/$(TRIAL_LEVEL)
+TRIAL_THREADS ?= 4
+
+# the ECO and the derivative are extracted with the kit update's scaled rules
+TRIAL_RCX_leech_dsc = $(PLATFORM_DIR)/rcx_patterns.rules
+TRIAL_RCX_leech_dsc_eco = $(KIT_OUT)/rcx_patterns.rules
+TRIAL_RCX_leech_dsc_8k120 = $(KIT_OUT)/rcx_patterns.rules
+TRIAL_RCX = $(or $(TRIAL_RCX_$(TRIAL_LEVEL)),$(error no trial level $(TRIAL_LEVEL)))
+
+.PHONY: top-trial top-trial-bad
+
+top-trial: $(TRIAL_RCX)
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/top/run_trial.sh $(TRIAL_LEVEL) $(TRIAL_VIEWS) $(TRIAL_DIR) $(TRIAL_RCX) \
+	  '$(call pnr_script,$(TRIAL_THREADS),)'
+
+# a model without one pin and an abstract with one pin moved into the block must each fail the trial
+top-trial-bad: $(TRIAL_RCX)
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/top/run_bad_input.sh $(TRIAL_VIEWS) build/top_trial/bad $(TRIAL_LEVEL) \
+	  $(TRIAL_RCX) '$(call pnr_script,$(TRIAL_THREADS),)'
