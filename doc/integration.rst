@@ -9,8 +9,8 @@ controller. The block is signed off (release 1.1, commit 749f8c8). Run r15,
 PASS leech_dsc: 28 passed`` and ``SIGNOFF PASS leech_dsc_eco: 29 passed``, and
 the project's checks of both levels passed. The throughput goal is
 met (3,000 source pixels a kilocycle against at least 2,970). Every figure
-below is from run r15 (``runs/r15_release.rst``), whose figures equal those
-of release 1.0's run r13. ``make views`` writes the
+below outside `8K120 derivative`_ is from run r15 (``runs/r15_release.rst``),
+whose figures equal those of release 1.0's run r13. ``make views`` writes the
 views from the routed database of that build. A second block, ``leech_dsc_eco``, is the same layout brought to
 the updated kit (see `Kit-update ECO`_).
 
@@ -241,7 +241,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the layout if needed and writes these views into
-``build/flow/views``, and the same files for the ECO into ``build/eco/views``.
+``build/flow/views``, the same files for the ECO into ``build/eco/views``,
+and those of the derivative into ``build/leech_dsc_8k120/flow/views`` (see
+`Hand-off views of the derivative`_).
 
 ======================  =======================================================
 file                    view
@@ -311,16 +313,181 @@ ECO's sign-off verdict and figures, see the README's targets table.
 The two-engine derivative ``leech_dsc_8k120`` (release 2.0, in progress) is
 the same RTL with two engines, for 8K at 120 frames a second. It keeps the
 cell name ``leech_dsc``, every port, the pin edges and the L shape with the
-notch at the northeast, and is built on the updated kit from synthesis on.
-Its outline is larger: the die is 370.656 x 233.28 um (86,466.6 um2), with
-the notch from (224.10, 130.14) um, and its core is 366.336 x 228.96 um
-(the specification, Two-engine derivative). It has 12 macros. The
-interface description (Two-engine build) gives what differs at the ports:
-the input word order, the slots of ``in_ready`` and the interleaving of the
-two slices on the output, tagged by ``out_slice``.
+notch at the northeast, and has 12 macros. It was built on the updated kit
+from synthesis on, so it needs no ECO of its own and is delivered as one set
+of views. Every figure of the derivative is from run r17, its first full pass
+(layout of commit f53eaf0). That run is not a sign-off. Of its checks, 28
+passed and the record check failed, because the table of runs has no row for
+the level yet. The figures will change with the closure run.
 
-The derivative is not signed off, and no hand-off views of it have been
-written. Nothing else in these notes is a figure of the derivative.
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Coordinates are taken as for the block (see `Outline`_). The derivation of
+the sizes is in the specification, section Two-engine derivative.
+
+======================  ======================================================
+quantity                value
+======================  ======================================================
+LEF size                370.656 x 233.28 um (86,466.6 um2), class BLOCK
+die outline             (0, 0), (370.656, 0), (370.656, 130.14),
+                        (224.1, 130.14), (224.1, 233.28), (0, 233.28)
+notch                   x from 224.1 to 370.656, y from 130.14 to 233.28
+                        (146.556 x 103.14 um)
+die area of the L       71,350.8 um2
+core                    the die less 2.16 um on every edge, 366.336 x 228.96
+                        um at (2.16, 2.16), L core 68,760.5 um2, 57.8%
+                        utilized after routing
+======================  ======================================================
+
+The abstract is built as the block's is. It closes M1 to M7 over the whole L
+and M8 and M9 only around the straps of the mesh, and no obstruction of any
+layer reaches into the notch. Its 55,300 threshold-implant shapes are
+obstructions too.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins follow the block's rules (see `Pins`_): the same layers, shapes,
+pitches and order, the input bus centred at 0.4 of the core height, and the
+notch pins 0.1 um inside the notch edge, here from y = 129.84 to 130.04. The
+table gives pin centres along the edge, read from the LEF of ``make views``
+and from r17's final DEF, which agree.
+
+======  =====  =====  =========================================  ====  =======  =======
+edge    layer  pitch  ports, in order                            pins  first    last
+======  =====  =====  =========================================  ====  =======  =======
+west    M4     0.192  in_cfg                                     1     81.084
+                      in_data[0] to in_data[127]                 128   81.276   105.660
+                      in_error, in_ready, in_valid               3     105.852  106.236
+notch   M5     0.192  out_cfg                                    1     257.580
+                      out_data[0] to out_data[127]               128   257.772  282.156
+                      out_last, out_ready, out_slice, out_valid  4     282.348  282.924
+                      link_clk, link_rst_n                       2     283.116  283.308
+south   M5     1      clk, rst_n, test_mode, scan_en             4     266.892  269.916
+                      scan_in[0] to scan_in[7]                   8     270.924  277.932
+                      scan_out[0] to scan_out[7]                 8     278.892  285.900
+======  =====  =====  =========================================  ====  =======  =======
+
+``VDD`` and ``VSS`` are pins on M9 only, 17 vertical straps each, 1.6 um wide
+at a pitch of 21.6 um. The left edges of the VSS straps are at x = 3.36 +
+21.6 k um and those of the VDD straps at x = 6.56 + 21.6 k um (k = 0 to 16).
+Every strap starts at y = 2.151 um. The straps west of the notch (VSS for k
+up to 10, VDD for k up to 9) run to y = 231.129 um, and the others end at y =
+129.14 um, 1 um below the notch edge. The top must feed every strap.
+
+Ports of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Port names, directions and widths, both clocks, the handshakes, the resets and
+the link FIFO restart bounds are those of the block. The interface
+description, section Two-engine build, gives what differs, and a top must
+follow it:
+
+- Input words alternate between the engines, word n going to engine n mod 2.
+  ``in_ready`` is high only in the slots of the engine that the next word
+  goes to, which alternate with every ``clk`` cycle. The first cycle with
+  ``in_ready`` high after a core reset is a slot of engine 1.
+- ``out_slice`` carries the engine index, which is the picture column (0 for
+  the left half, 1 for the right). The words of the two columns interleave on
+  the output in an order that depends on the content and on ``out_ready``,
+  and ``out_last`` marks the last word of each slice of a column. The link
+  layer must therefore cut the chunks by ``out_slice`` and ``out_last``.
+- A PPS must give pic_width = 2 x slice_width, with slice_width from 96 to
+  3,840. A PPS written for one engine is refused.
+
+The derivative takes 6,000 source pixels a kilocycle (4.8 Gpixel/s at
+800 MHz).
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracted the wires with the kit update's scaled rules and timed
+them with 5% on-chip variation, as for the block. The constraints and the
+port budgets are those of the block (see `Port timing`_).
+
+=================================  =================================================
+figure                             run r17
+=================================  =================================================
+setup, functional mode, SS         +38.7 ps
+hold, functional mode, FF          +2.7 ps
+setup, shift, SS                   +904.0 ps
+hold into a lockup latch, FF       +12.8 ps
+clock-pin slew, TT                 47.4 ps
+power at TT on the workload        118.25 mW
+power of the 12 macros             63.66 mW of the above, an estimate
+static IR drop                     1.05% (7.34 mV) on VDD, 1.20% (8.39 mV) on VSS
+=================================  =================================================
+
+The clocks are built as in the block. The mean insertion delay is from
+sign-off's clock check, and the range and skew are from the project's final
+checks, which count the SRAM clock pins among the registers of ``clk``. The
+last column is the largest distance of a port register's clock arrival
+from the mean, from sign-off's clock check.
+
+==========  ======  ===================  ====================  =========  ==============
+clock       corner  mean insertion (ps)  range over registers  skew (ps)  port skew (ps)
+==========  ======  ===================  ====================  =========  ==============
+clk         SS      354.9                329.1 to 384.3        55.3       27.7
+clk         TT      270.0                                                 21.7
+clk         FF      221.6                199.4 to 247.5        48.1       18.3
+link_clk    SS      109.6                100.0 to 117.8        17.8       10.4
+link_clk    TT      80.8                                                  7.7
+link_clk    FF      64.3                 58.4 to 68.6          10.2       6.2
+==========  ======  ===================  ====================  =========  ==============
+
+The worst slack of each port group in the functional mode, against the
+block's budgets, is given below (r17, sign-off's timing reports). The worst
+setup path to ``in_ready`` starts at the core reset synchronizer, and that to
+``out_valid`` at the link reset synchronizer (see `Resets`_).
+
+==========================================  ========  ======  ===========  ==========
+ports                                       clock     budget  setup at SS  hold at FF
+==========================================  ========  ======  ===========  ==========
+in_data, in_cfg, in_valid                   clk       560     +135.2       +25.3
+in_ready, in_error                          clk       560     +170.9       +88.5
+out_data, out_cfg, out_slice, out_last,     link_clk  1,000   +1,246.8     +40.8
+out_valid
+out_ready                                   link_clk  1,000   +1,166.6     +24.0
+scan_in, scan_out                           clk       560     +240.2       +36.2
+==========================================  ========  ======  ===========  ==========
+
+Budgets and slacks are in ps.
+
+The scan ports work as in the block (see `Scan`_). The derivative has 24,785
+scan flops in 8 chains. Chains 0 to 6 have 3,098 flops each and do not
+invert, and chain 7 has 3,099 flops and inverts. Run r17's checks traced and
+flushed every chain of the routed netlist.
+
+Power and IR drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power figure comes from the workload's activity at TT. The macros' share
+is an estimate, because ``fakeram_256x64`` has a typical Liberty view only.
+It holds 27.66 mW from that view and the 3 mW for each macro that the
+sign-off limits add. The static IR drop was analysed with an ideal supply at
+all 17 strap shapes of each net, with the same macro currents. Its worst is at
+engine 1's rate-buffer macro, at (360.1, 107.0) um under the notch. The drop
+in the top's grid adds to these figures.
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the derivative's views into
+``build/leech_dsc_8k120/flow/views`` after those of the block and the ECO,
+and ``make views LEVEL=leech_dsc_8k120`` (or ``make views-8k120``) writes
+them alone. The layout is taken as it stands while the content of its inputs
+is unchanged, and is built first otherwise. The files, their names and the
+library names are those of the block (see `Hand-off views`_), so a top reads
+one set or the other. As for the ECO, the three SPEF files are extracted with
+the kit update's scaled rules, and so are the parasitics behind each timing
+model. On r17's layout, ``make views LEVEL=leech_dsc_8k120`` compared the
+clock-to-output delay of 142 outputs across SS, TT and FF and found 237,296
+nets in each SPEF file, and the check refused both of its bad inputs.
+
+In r17, sign-off's DRC ran on 183 of the derivative's 912 windows, with the
+SRAM taken as its pins. The notes under `Hand-off views`_ on the SRAM layout
+and on DRC and LVS apply to the derivative too.
 
 Open items
 ----------
@@ -355,6 +522,7 @@ These points stay open for integration:
   (run r14) gained 81 ps on the worst input path (the flow's report) but
   lost 4.6 ps of the block's setup slack and 5.0 ps of its hold slack, and
   took 1,600 more hold buffers, so they were not kept.
-- Views at the top. Neither set has been tried in a top-level design.
+- Views at the top. None of the three sets has been tried in a top-level
+  design.
 
 Run r15 left 2 of 30 mutants, one argued unreachable and one proved equivalent.
