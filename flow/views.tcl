@@ -71,4 +71,42 @@ if { $corner ne "" } {
     odb::dbObstruction_create $block $layer [$die xMin] $notch_y $notch_x [$die yMax]
   }
   write_abstract_lef $views/leech_dsc.lef
+
+  # the notch-edge pins stand 0.1 um inside the edge, and the writer closes their layer up to it, which seals
+  # them off from the top. the closed band above them is cut into pieces that leave a channel over each pin,
+  # as wide as the pin and the wide-metal spacing (0.072 um) on each side. the writer merges channels made as
+  # gaps between obstructions, so the written file is edited
+  set channels {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [$box xMin] > $notch_x && [$box yMax] < $notch_y && [$box yMax] > $notch_y - 1000 } {
+          dict lappend channels [[$box getTechLayer] getName] [list [$box xMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set space [ord::microns_to_dbu 0.072]
+  set um { value { format %.3f [ord::dbu_to_microns $value] } }
+  set file [open $views/leech_dsc.lef]
+  set text [read $file]
+  close $file
+  dict for {name pins} $channels {
+    set pins [lsort -integer -index 0 $pins]
+    set closed [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 2 }]]
+    set band [list "     RECT  0 0 [apply $um [$die xMax]] [apply $um $closed] ;"]
+    set x [$die xMin]
+    foreach pin $pins {
+      lappend band "     RECT  [apply $um $x] [apply $um $closed] [apply $um [expr { [lindex $pin 0] - $space }]] [apply $um $notch_y] ;"
+      set x [expr { [lindex $pin 1] + $space }]
+    }
+    lappend band "     RECT  [apply $um $x] [apply $um $closed] [apply $um [$die xMax]] [apply $um $notch_y] ;"
+    set pattern "(\n    LAYER $name ;\n)     RECT  0 0 \\S+ \\S+ ;\n"
+    if { [regsub $pattern $text "\\1[join $band \n]\n" text] != 1 } {
+      error "views: no closed band of $name above the notch-edge pins in the abstract"
+    }
+  }
+  set file [open $views/leech_dsc.lef w]
+  puts -nonewline $file $text
+  close $file
 }
