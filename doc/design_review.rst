@@ -212,7 +212,8 @@ Findings on the two-engine derivative
 
 The plan's section on the 8K120 derivative was reviewed once more against the
 requirements. Rows D1, D3 and D4 are cases that the released specification
-already settles and that are tested again at two engines. The runs named
+already settles, and row D5 came from a surviving mutant of the first full
+pass and that are tested again at two engines. The runs named
 ``review_d1`` to ``review_d3`` are those of the derivative's extra testbench
 (``tests/review/README.rst``), which sign-off counts for coverage and
 mutants, and the review cases are in ``tests/cases/two_engines``. Every
@@ -279,3 +280,23 @@ locked testbench run also passes at two engines (``make bench-two``).
        ``test=core_reset``, ``test=link_reset``, ``test=reset_edge`` and
        ``test=reset_pairs`` at two engines, which also passed with seeds 1
        to 20 (restarts of 15 to 17 link cycles against a bound of 19).
+   * - D5
+     - minor
+     - A core reset seen at one ``clk`` edge with ``test_mode`` high, as a
+       tester gives it with the synchronizer bypassed, meets a group in the
+       pack stage of an entropy coder. Were ``late_valid`` not reset (the
+       surviving mutant of run r17, engine 1), the group would reach
+       substream packers 2 and 3 after the reset, their fill would stay
+       above zero, the engine would never become idle and the next PPS
+       would never be sent.
+     - No RTL change: ``late_valid`` is reset with the coder's other valid
+       bits, so a one-edge reset clears the pipeline. The mutant survived
+       because with ``test_mode`` low the synchronizer holds the core reset
+       for two edges or more, where it is equivalent (``make
+       mutant-proofs``).
+     - ``tester_reset`` in the test-mode reset testbench
+       (``tests/test_reset/README.rst``): eight one-edge core resets with
+       ``test_mode`` high, at two engines and at one (``make
+       test-reset-bench``). It passes on the RTL and fails on the mutant
+       (``make test-reset-bench-bad``). Sign-off counts it as an extra
+       bench of the derivative.

@@ -150,9 +150,15 @@ target                          passes when                                     
 ``make equiv-final``            the routed netlist, of the block or the ECO,    the block's final netlist with the
                                 is proved equal to the RTL with ``scan_en``     ``out_valid`` driver made an inverter
                                 low (``tools/README.rst``)
-``make mutant-proofs``          the two proofs behind the equivalent            the mutated hold path, no spacing
-                                ``kept_b[22]`` mutant pass                      assumption, and an input formatter whose
-                                (``tests/mutants/README.rst``)                  phase is held
+``make mutant-proofs``          the proofs behind the equivalent mutants        the mutated hold path, no spacing
+                                pass: ``kept_b[22]`` of the block, and of the   assumption, an input formatter whose
+                                derivative ``push_count > 3`` stuck at 1 and    phase is held, a tighter queue bound, a
+                                ``late_valid`` without reset while              late admission, a 12-cycle latency, a
+                                ``test_mode`` is low                            one-edge reset, a first unit that opens
+                                (``tests/mutants/README.rst``)                  no slice, and ``test_mode`` free
+``make test-reset-bench``       the run ``tester_reset`` passes at both engine  a generated bench out of date with the
+                                counts: eight one-edge core resets with         locked one, and ``late_valid`` without
+                                ``test_mode`` high (``tests/test_reset``)       reset in one engine
 ``make shift-crossing``         the chain steps between the clocks, through     the shift constraints with hold cut
                                 the lockup latches, meet setup at SS and hold   between the whole clocks: no hold path is
                                 at FF in the shift mode                         found

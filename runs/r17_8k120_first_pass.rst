@@ -117,9 +117,13 @@ hold is +2.7 ps at FF, 4.5 ps less than at the flow's final report
 86.1 mW; 63.66 mW of it is in the twelve macros.
 
 Two mutants survived: ``push_count > 3'd3`` stuck at 1 in a rate buffer's
-request logic (``rtl/rate_buffer.v``, line 124), and the reset of engine 0's
-first packer stuck inactive (``rtl/entropy_enc.v``, line 46). Both are open
-(README, What is open).
+request logic (``rtl/rate_buffer.v``, line 124), and ``late_valid`` of
+engine 1's entropy coder without its reset (``rtl/entropy_enc.v``, line 46).
+The sign-off report names the second by the reset net
+``u_engine[0].u_slice.u_entropy_enc.u_packer0.rst_n``, which is one name of
+the core reset that both engines share; the flop that it mutates is engine
+1's, as its fan-out shows. This record first called it the reset of engine
+0's first packer. Run r19 gives the proofs and the test that followed.
 
 Project checks
 --------------
