@@ -141,19 +141,26 @@ check-floorplan: place
 	$(FLOW_MAKE) check
 	sh tests/floorplan/run_bad_input.sh
 
-# the README's picture, from the placed DEF
+# the placement picture, from the placed DEF
 picture: place
 	python3 flow/image.py $(PLACED_DEF) doc/images/placement.png 800
 
-# the README's picture of the routed block
+# the routed block's picture
 FINAL_DEF ?= $(LEVEL_FLOW_RESULTS)/6_final.def
 picture-routed: layout
 	python3 flow/image.py $(FINAL_DEF) doc/images/routed.png 800
 
-# the README's floorplan picture: macros named, cells coloured by unit, pins, no power mesh or wires
+# the level's floorplan picture: macros named, cells coloured by unit, pins, no power mesh or wires
 .PHONY: picture-floorplan
 picture-floorplan: layout
-	python3 flow/floorplan_image.py $(FINAL_DEF) doc/images/floorplan.png 1600
+	python3 flow/floorplan_image.py $(FINAL_DEF) doc/images/floorplan$(if $(filter leech_dsc_8k120,$(LEVEL)),_8k120).png 1600
+
+# the README's picture: both levels' floorplan pictures at one scale, legends cropped
+.PHONY: picture-readme
+picture-readme:
+	python3 scripts/readme_picture.py doc/images/readme_floorplans.png 800 \
+	  doc/images/floorplan.png 293.76x185.22 "leech_dsc, run r15 (749f8c8)" \
+	  doc/images/floorplan_8k120.png 370.656x233.28 "leech_dsc_8k120, run r19"
 
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(LEVEL_BUILD)/signoff/early

@@ -134,5 +134,5 @@ The layout picture of attempt C, drawn by ``flow/floorplan_image.py`` from
 its routed DEF, is ``r14_attempt_c.png``.
 
 So the formatter stays east, where its PPS store puts it. The input path keeps
-its +54.7 ps at sign-off; the README's open item gives the cause and these
+its +54.7 ps at sign-off; Layout notes (Input side) gives the cause and these
 attempts.

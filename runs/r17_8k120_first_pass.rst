@@ -61,7 +61,7 @@ to M7 (M4 50.3%, M6 50.1%)::
 The router left no violation. From floorplan to GDS the layout took 13
 minutes at 8 threads.
 
-The picture (``doc/images/floorplan_8k120.png``, drawn from the routed DEF)
+The picture (``runs/r17_floorplan.png``, drawn from the routed DEF)
 shows the floorplan that the specification plans: engine 0 in the north band
 with its banks on the north edge and its history west of centre, engine 1 in
 the south band with its banks on the south edge and its history east of

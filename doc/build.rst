@@ -1,0 +1,82 @@
+Building and signing off
+========================
+
+Levels
+------
+
+The level of a build step is the make variable ``LEVEL``, ``leech_dsc`` by
+default or ``leech_dsc_8k120``. Each level builds in its own folder
+(``build/`` and ``build/leech_dsc_8k120/``), so both can stand side by side.
+``leech_dsc_eco`` is built on the block's layout by ``make eco`` and has no
+``LEVEL`` of its own.
+
+A finished layout stands as long as the content of its inputs is unchanged:
+the netlist, the flow scripts and settings, the constraints, and for the
+derivative the kit update. A later ``make views`` or sign-off therefore leaves
+its files alone.
+
+Sign-off
+--------
+
+``make signoff`` builds and signs off the three levels one after another,
+each with the project's checks of its routed layout, and fails if any of them
+fails, after all have run. ``SIGNOFF_LEVELS`` limits it to some of them (for
+example ``SIGNOFF_LEVELS=leech_dsc_8k120``), and ``SIGNOFF_ARGS=--record``
+renews ``runs/signoff.csv``.
+
+===================  ==========================================================
+level                what ``make signoff`` runs
+===================  ==========================================================
+``leech_dsc``        the layout to GDS, ``signoff run signoff/leech_dsc.toml``,
+                     and ``scan-shift-final``, ``final-checks``, ``xcheck``,
+                     ``hold-report``, ``shift-crossing`` and ``equiv-final``,
+                     the last two with their bad inputs
+``leech_dsc_eco``    the kit update (``kit-update``, ``kit-check``), the ECO on
+                     the block's layout (``make eco``),
+                     ``signoff run signoff/leech_dsc_eco.toml``,
+                     ``eco-checks`` with their bad inputs, and the scan shift,
+                     final checks, shift crossing and routed-netlist
+                     equivalence of the ECO's layout
+``leech_dsc_8k120``  the derivative's synthesis and layout to GDS on the kit
+                     update, ``signoff run signoff/leech_dsc_8k120.toml``, the
+                     block's checks (the final checks with the derivative's
+                     25% SLVT bar), the floorplan check on the routed DEF,
+                     ``banned-cells`` (no banned master, SLVT share), the
+                     review runs (``review-bench``, ``review-queue``) and the
+                     test-mode reset bench (``test-reset-bench``), each with
+                     its bad inputs
+===================  ==========================================================
+
+``make views`` writes the hand-off views of every level (GDS, LEF, Liberty
+and SPEF at SS, TT and FF, each corner from a session of its own, netlists,
+and SDC per mode) into ``build/flow/views``, ``build/eco/views`` and
+``build/leech_dsc_8k120/flow/views``, and checks them.
+
+CI
+--
+
+``make ci`` runs three lanes side by side: the sign-off command's function
+checks, the layout lane (synthesis and placement of the block, then its
+placed checks and the early checks) and the other checks. Each lane runs its
+steps in a row at a fixed thread count (6, 6 and 4 cores for the sign-off
+command), so that every result repeats and the whole stays within 15 cores.
+A lane runs all its steps even after one fails, and fails at its end. The
+time of each step goes to ``build/ci/times.txt``.
+
+Every level gets the sign-off command's early check: the block on its placed
+DEF, the ECO and the 8K120 derivative on their synthesized netlists. The
+``place`` step stops on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply.
+
+Other targets
+-------------
+
+``make model`` writes the cases, ``make bench`` runs the testbench through the
+sign-off command and ``make bench-two`` runs it on the derivative. ``make
+review-bench`` and ``make review-queue`` run the derivative's review runs,
+``make mutant-proofs`` the proofs behind the equivalent mutants, ``make
+test-reset-bench`` the test-mode reset bench and ``make top-trial`` the
+top-level trial of the hand-off views. ``make synth``, ``make place``, ``make
+layout``, ``make eco``, ``make image``, ``make picture``, ``make
+picture-routed``, ``make picture-floorplan`` and ``make picture-readme`` take
+``LEVEL`` where it applies.

@@ -1,0 +1,120 @@
+Layout notes
+============
+
+Block floorplan
+---------------
+
+The block's floorplan picture is drawn from run r13's routed DEF at commit
+7e664c4. Run r15 built that layout again at commit 749f8c8, and its DEF gives
+the same picture byte for byte. The outline is an L with the notch at the northeast. The line-buffer
+banks (lb0 to lb9) stand along the north and south edges, and the rate buffer
+(rb) stands on the east edge under the notch. The color history fills its
+region in the middle of the lower band, and the output logic lies under the
+notch edge, where the output pins are.
+
+Prediction and the line-buffer control are placed west of the history,
+beside the banks and the input pins. The quantizer lies in the north band and
+the rate control beside the entropy coder in the south, so their loop crosses
+the history. That loop meets the clock. The output path runs from the rate
+buffer through the output muxer, the link FIFO and the output stage straight
+up to the ``out_*`` pins, with no turn round the notch corner.
+
+The input formatter (brown) and the PPS decode are placed east of the
+history, beside the output muxer, about 210 um from the ``in_*`` pins on the
+west edge. See `Input side`_.
+
+Input side
+----------
+
+The input formatter holds the PPS store (eight words of 128 bits, 1,024
+flip-flops), and synthesis puts the store's read multiplexer into the output
+muxer. The store therefore drives 1,010 nets into the muxer, against 128
+input nets from the west edge. The placer shortens the 1,010 nets and lets
+the 128 cross the block. The formatter's input path (``in_valid`` to
+``grp_data[47]``) is the block's worst setup path, +54.7 ps at sign-off in
+r15.
+
+Run r14 tried placement regions that put the formatter beside its pins. Each
+lost setup or hold against the layout with no region:
+
+=======  =====================================  ==========================================
+attempt  region                                 result
+=======  =====================================  ==========================================
+A        the whole formatter                    the output chain was pulled 150 um west,
+                                                and global route stopped on congestion
+B        as A, and the output chain under its   setup +25.6 ps at the flow's final
+         pins                                   report
+C        the formatter without its PPS store    setup +50.1 ps and hold +3.8 ps at
+                                                sign-off, against +54.7 and +8.8 ps,
+                                                with 1,600 more hold buffers on the short
+                                                input paths and the line-buffer writes
+D        as C, with a hold margin of 20 ps      10,325 hold buffers at global route,
+                                                stopped
+=======  =====================================  ==========================================
+
+No region was kept. Hold was the deciding figure, because a top's flat timing
+can read a block's hold 4 to 6 ps worse than the block alone, which +8.8 ps
+covers and +3.8 ps does not. The flow keeps the regions as options
+(``INPUT_FORMATTER_REGION`` and ``OUTPUT_CHAIN_REGION``, both off by
+default). The measurements, the table of both layouts and attempt C's picture
+are in Run r14: the input side of the floorplan.
+
+Derivative floorplan
+--------------------
+
+The derivative's floorplan picture is drawn from run r19's routed DEF, the
+layout of commit 236911e. Engine 0 holds the north band. Its five banks (e0)
+stand along the north edge, its rate buffer at the east end of that edge
+against the notch's west wall, and its color history in a region west of
+centre. Engine 1 holds the south band, with its banks (e1) along the south
+edge, its history in a region east of centre, and its rate buffer on the east
+edge under the notch.
+
+Each engine's entropy coder and rate-buffer logic lie beside their own macro,
+engine 0's at the north centre and engine 1's in the southeast corner. The
+rate control sits east of engine 0's history, and the PPS decode just south
+of that history, west of centre. The output muxer, the link FIFO and the
+output stage lie under the notch edge beside the ``out_*`` pins. As in the
+block, the input formatter sits beside the output muxer, about 240 um east of
+the ``in_*`` pins.
+
+In r17 both rate buffers stood on the east edge, and engine 0's coder logic
+was drawn far from its macro. Run r19: the 8K120 derivative's closure (Engine
+0's rate buffer) gives the positions before and after the move.
+
+The histories in r19 spill over the edges of their regions, where r17's kept
+inside them. The clock-tree stage releases the regions, and in r19 the
+router's timing repair after the tree placed every cell again (wire +2.1%).
+In the routed layout, 12,496 of engine 0's 41,577 history cells and 8,652 of
+engine 1's 40,992 stand outside their regions, against 2 and 5 in r17, whose
+regions were the same. Timing after the tree met the clock (+67.8 ps at the
+flow's report).
+
+Pictures
+--------
+
+Each floorplan picture shows the placed cells coloured by unit, buffers
+included, with the macros outlined and named and the pins marked by group.
+The power mesh and the signal wires are left out. The legend stands on the
+right of the full-size pictures.
+
+=========================================  =========================  ==================================
+picture                                    layout                     made by
+=========================================  =========================  ==================================
+``doc/images/floorplan.png``               r13, drawn again in r15    ``make picture-floorplan``
+``doc/images/floorplan_8k120.png``         r19                        ``flow/floorplan_image.py`` on the
+                                                                      derivative's routed DEF, 1600 px
+``doc/images/readme_floorplans.png``       both of the above          ``make picture-readme``
+``runs/r14_attempt_c.png``                 r14, attempt C             ``flow/floorplan_image.py``
+=========================================  =========================  ==================================
+
+The README's picture puts both floorplan pictures side by side at one scale
+(0.91 um a pixel) without their legends. The script finds each die's outline
+in its picture and checks it against the die size and the 50 um bar, and it
+stops if they disagree. Note that ``make picture-floorplan`` writes
+``doc/images/floorplan.png`` whatever ``LEVEL`` is given, so the derivative's
+picture is drawn with the script directly::
+
+    python3 flow/floorplan_image.py \
+      build/leech_dsc_8k120/flow/results/asap7/leech_dsc/base/6_final.def \
+      doc/images/floorplan_8k120.png 1600
