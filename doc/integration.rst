@@ -42,6 +42,14 @@ and M9 between the straps. No obstruction of any layer reaches into the notch,
 and each pin shape lies within the obstruction of its own layer. About 37,200
 threshold-implant shapes (LVTN, LVTP, SLVTN, SLVTP) are obstructions too.
 
+The pins of the notch edge stand 0.1 um inside the edge (see `Pins`_), so the
+abstract leaves M5 open above each of them in a channel from y = 103.58 to
+103.68. A channel is as wide as the pin plus 0.072 um, the wide-metal spacing
+of M5, on each side (0.168 um), and the obstructions between two channels are
+0.024 um wide. The top reaches each of these pins with one M5 wire on the
+pin's own track, and must put no other metal in a channel, because the
+abstract does not show the block's shapes there (see `Top-level trial`_).
+
 Pins
 ----
 
@@ -342,8 +350,9 @@ core                    the die less 2.16 um on every edge, 366.336 x 228.96
 
 The abstract is built as the block's is. It closes M1 to M7 over the whole L
 and M8 and M9 only around the straps of the mesh, and no obstruction of any
-layer reaches into the notch. Its 55,300 threshold-implant shapes are
-obstructions too.
+layer reaches into the notch. Its 40,938 threshold-implant shapes (r19) are
+obstructions too. M5 is open above each notch-edge pin in a channel from
+y = 130.04 to 130.14, built as in the block (see `Outline`_).
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -481,13 +490,112 @@ is unchanged, and is built first otherwise. The files, their names and the
 library names are those of the block (see `Hand-off views`_), so a top reads
 one set or the other. As for the ECO, the three SPEF files are extracted with
 the kit update's scaled rules, and so are the parasitics behind each timing
-model. On r17's layout, ``make views LEVEL=leech_dsc_8k120`` compared the
-clock-to-output delay of 142 outputs across SS, TT and FF and found 237,296
+model. On r19's layout, ``make views-8k120`` compared the
+clock-to-output delay of 142 outputs across SS, TT and FF and found 236,895
 nets in each SPEF file, and the check refused both of its bad inputs.
 
 In r17, sign-off's DRC ran on 183 of the derivative's 912 windows, with the
 SRAM taken as its pins. The notes under `Hand-off views`_ on the SRAM layout
 and on DRC and LVS apply to the derivative too.
+
+Top-level trial
+---------------
+
+The trial reads a level's views as an SoC would. The abstract is placed as a
+fixed macro in a top whose die leaves 43.2 um round the block, and a net is
+routed on M2 to M7 from a top pin on the die edge to every signal pin. The
+nets of the notch edge run straight up to the north edge of the top. The
+router's design rule check then runs on the whole top. The top is timed
+twice through the level's timing models against the port budgets of
+`Port timing`_, setup at SS and hold at FF, each corner in a session of its
+own. The clock arrival at the block's registers is taken as the midpoint of
+the model's clock tree delays, with the top's own wire and driver. The trial
+and its verdict are described in the notes Top-level trial of the hand-off
+views.
+
+The views were written by the views step of commit a53f083. Those of
+``leech_dsc`` and ``leech_dsc_eco`` come from release 1.1's routed databases
+(run r15), and apart from the abstract's M5 obstructions every file is
+byte-identical to the views that r15 delivered. Those of ``leech_dsc_8k120``
+come from ``make views-8k120 JOBS=4`` on run r19's layout, which is not yet
+signed off. ``make top-trial`` gave these results, with ``TRIAL_LEVEL`` and
+``TRIAL_VIEWS`` set to each level and its views. Slacks are the worst of each
+port group, in ps.
+
+================================  ================  ================  ================
+item                              leech_dsc         leech_dsc_eco     leech_dsc_8k120
+================================  ================  ================  ================
+views                             release 1.1       release 1.1       run r19
+die of the top (um)               380.16 x 271.62   380.16 x 271.62   457.056 x 319.68
+nets joined, pin to pin           287 of 287        287 of 287        287 of 287
+router's DRC                      0 violations      0 violations      0 violations
+setup at SS, in_* inputs          +48.9             +40.8             +152.6
+setup at SS, in_ready, in_error   +286.0            +273.9            +148.6
+setup at SS, out_ready            +1,042.8          +1,034.8          +1,039.5
+setup at SS, out_* outputs        +1,147.9          +1,142.0          +1,122.2
+setup at SS, scan_in              +343.7            +333.5            +310.1
+setup at SS, scan_out             +201.3            +185.8            +198.3
+hold at FF, in_* inputs           +67.0             +70.4             +45.6
+hold at FF, in_ready, in_error    +147.2            +152.8            +178.3
+hold at FF, out_ready             +51.5             +53.5             +67.0
+hold at FF, out_* outputs         +68.4             +69.6             +92.3
+hold at FF, scan_in               +50.1             +52.6             +49.4
+hold at FF, scan_out              +51.1             +51.9             +132.4
+clock arrival at SS (ps)          clk 326.2,        clk 332.3,        clk 379.8,
+                                  link_clk 216.8    link_clk 221.5    link_clk 266.7
+clock arrival at FF (ps)          clk 198.5,        clk 202.2,        clk 224.0,
+                                  link_clk 120.7    link_clk 123.0    link_clk 150.6
+run time                          1 s               1 s               3 s
+================================  ================  ================  ================
+
+Every item passed at every level. ``make top-trial-bad`` refused both bad
+inputs at each level, an SS model without the pin ``in_data[5]`` and an
+abstract with ``in_cfg`` moved 20 um into the block, in 183, 182 and 138 s.
+The arrivals of ``link_clk`` include the top's wire from the north edge, 125
+to 147 um long, where a real floorplan holds the link-layer controller.
+
+The trial does not check the following:
+
+- The top's wires are checked against the abstract only. The block's GDS is
+  not merged into the top, so no check has seen the top's metal beside the
+  block's real shapes.
+- The supply pins are not connected, and the top has no power grid.
+- The resets, scan shift and the paths between the clocks are not timed,
+  because the models carry none of them (see `Resets`_ and `Scan`_).
+- The block's part of each path is timed without on-chip variation, and the
+  midpoint of the clock tree delays can differ from the mean arrival that the
+  budgets count from.
+
+Inside a channel of the abstract (see `Outline`_) the top's router sees free
+metal where the block may hold shapes of other nets. ``make top-channels``
+reads the level's routed DEF and lists every M5 shape of another net that
+overlaps a channel, with its distance to the column that the top's wire takes
+on the pin's track. It fails if a shape stands closer than M5's spacing for its
+width, which is 0.024 um for a shape as narrow as the wire, and it refuses a
+patch set 0.012 um beside a column and a DEF cut off in its nets
+(``make top-channels-bad``). Each level has 135 channels, and the scan found
+these shapes:
+
+=================  ================  ==============  ========================  ==========
+level              channel of        shape of        shape, x and y (um)       distance
+=================  ================  ==============  ========================  ==========
+leech_dsc          out_data[57]      out_data[48]    207.216 to 207.240,       0.024 um
+                                                     up to 103.596
+leech_dsc_eco      out_data[57]      out_data[48]    207.216 to 207.240,       0.024 um
+                                                     up to 103.596
+leech_dsc_8k120    out_data[60]      out_data[59]    269.328 to 269.352,       0.024 um
+                                                     up to 130.067
+leech_dsc_8k120    out_data[123]     out_data[104]   281.424 to 281.448,       0.024 um
+                                                     up to 130.067
+=================  ================  ==============  ========================  ==========
+
+Each shape is a wire end with its via on the track next to the pin's track,
+and stands exactly at the minimum spacing from the top's wire, so the scan
+passes at every level. A top wire on that next track inside the channel
+would short to it, and the abstract does not forbid one. In the three trials
+every top wire inside a channel lies on its own pin's track. The joint of the
+top's metal and these shapes is confirmed only by a design rule check of the
+merged GDS, which has not been run.
 
 Open items
 ----------
@@ -522,7 +630,9 @@ These points stay open for integration:
   (run r14) gained 81 ps on the worst input path (the flow's report) but
   lost 4.6 ps of the block's setup slack and 5.0 ps of its hold slack, and
   took 1,600 more hold buffers, so they were not kept.
-- Views at the top. None of the three sets has been tried in a top-level
-  design.
+- Views at the top. Each set passed the top-level trial against its abstract
+  (see `Top-level trial`_), but no design rule check has seen the top's metal
+  beside the block's merged GDS, and shapes of other nets stand at M5's
+  minimum spacing inside three of the abstract's channels.
 
 Run r15 left 2 of 30 mutants, one argued unreachable and one proved equivalent.

@@ -26,3 +26,23 @@ top-trial: $(TRIAL_RCX)
 top-trial-bad: $(TRIAL_RCX)
 	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/top/run_bad_input.sh $(TRIAL_VIEWS) build/top_trial/bad $(TRIAL_LEVEL) \
 	  $(TRIAL_RCX) '$(call pnr_script,$(TRIAL_THREADS),)'
+
+# shapes of other nets inside the M5 channels that the abstract opens above the notch-edge pins, from the
+# level's routed DEF. the bad inputs add a patch beside one pin's column and cut the DEF off in its nets
+TRIAL_DEF_leech_dsc = build/flow/results/asap7/leech_dsc/base/6_final.def
+TRIAL_DEF_leech_dsc_eco = build/eco/results/asap7/leech_dsc/eco/6_final.def
+TRIAL_DEF_leech_dsc_8k120 = build/leech_dsc_8k120/flow/results/asap7/leech_dsc/base/6_final.def
+TRIAL_DEF ?= $(TRIAL_DEF_$(TRIAL_LEVEL))
+TRIAL_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CHANNELS_DIR = build/top_trial/channels
+
+.PHONY: top-channels top-channels-bad
+
+top-channels:
+	mkdir -p $(CHANNELS_DIR)
+	python3 tests/top/channel_scan.py $(TRIAL_TECH_LEF) $(TRIAL_VIEWS)/leech_dsc.lef $(TRIAL_DEF) $(TRIAL_LEVEL) \
+	  > $(CHANNELS_DIR)/$(TRIAL_LEVEL).txt; status=$$?; cat $(CHANNELS_DIR)/$(TRIAL_LEVEL).txt; exit $$status
+
+top-channels-bad:
+	sh tests/top/run_channels_bad.sh $(TRIAL_TECH_LEF) $(TRIAL_VIEWS)/leech_dsc.lef $(TRIAL_DEF) $(TRIAL_LEVEL) \
+	  $(CHANNELS_DIR)/bad_$(TRIAL_LEVEL)

@@ -130,8 +130,10 @@ project's checks of its routed layout (Building and signing off, Sign-off).
 - The released block holds 3,263 `xp5` XOR2 and XNOR2 cells from repairs that
   ran without the flow's bars. The ECO swaps them, and the derivative's flow
   sets the bars.
-- The hand-off views have not been tried in a top-level design
-  (trial written: tests/top; results pending).
+- The hand-off views pass the top-level trial against the abstract only. The
+  top's metal has not been checked against the block's merged GDS, and shapes
+  of other nets stand at M5's minimum spacing inside three of the abstract's
+  channels (integration notes, Top-level trial).
 - The derivative's `record` check fails until r19's `--record` writes its
   row, and is on `signoff/pending` until then.
 - The derivative's hold at FF was +2.7 ps at sign-off in r17, 4.5 ps below the
