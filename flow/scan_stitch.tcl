@@ -154,15 +154,26 @@ proc first_stage { inst domain_of } {
   if { $net == "NULL" } {
     return 0
   }
-  set driver [driver_of $net]
-  if { $driver == "NULL" } {
-    return 0
+  # the flop that drives D, through the inverters and buffers of the netlist
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set source [$driver getInst]
+    if { [dict exists $domain_of $source] } {
+      return [expr { [dict get $domain_of $source] != [dict get $domain_of $inst] }]
+    }
+    set input [$source findITerm A]
+    if { ![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]] || $input == "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
   }
-  set source [$driver getInst]
-  if { ![dict exists $domain_of $source] } {
-    return 0
-  }
-  return [expr { [dict get $domain_of $source] != [dict get $domain_of $inst] }]
+  return 0
 }
 
 set chains {}
@@ -180,6 +191,37 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   lappend chains $members
 }
+# nor stand before a change of clock, where the lockup latch would be a second load of the first stage:
+# the last such flop of a domain's run changes places with the nearest earlier flop of the run that is none
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set members [lindex $chains $chain]
+  for { set index 0 } { $index < [llength $members] - 1 } { incr index } {
+    set inst [lindex $members $index]
+    set domain [dict get $domain_of $inst]
+    if { $domain == [dict get $domain_of [lindex $members $index+1]] || ![first_stage $inst $domain_of] } {
+      continue
+    }
+    set other -1
+    for { set earlier [expr { $index - 1 }] } { $earlier >= 0 } { incr earlier -1 } {
+      set candidate [lindex $members $earlier]
+      if { [dict get $domain_of $candidate] != $domain } {
+        break
+      }
+      if { ![first_stage $candidate $domain_of] } {
+        set other $earlier
+        break
+      }
+    }
+    if { $other < 0 } {
+      utl::error FLW 7062 "scan chain $chain: only first stages of synchronizers before the change of clock at [$inst getName]"
+    }
+    set members [lreplace $members $other $other $inst]
+    set members [lreplace $members $index $index [lindex $chains $chain $other]]
+    lset chains $chain $members
+    utl::report "scan chain $chain: [$inst getName] moved away from the change of clock"
+  }
+}
+
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lindex $chains $chain]
   foreach end [list [lindex $members 0] [lindex $members end]] {
