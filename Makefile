@@ -179,27 +179,30 @@ early-eco: synth
 signoff-function-8k120:
 	$(MAKE) signoff-function LEVEL=leech_dsc_8k120
 
-# what CI runs at every landing: three lanes side by side, each running its steps one after another with
-# their thread counts fixed, so that results repeat and the whole stays near 15 cores. the function lane runs
-# the sign-off command's function checks of the block and of the 8K120 derivative (6 cores), the layout lane
-# places the block (8 threads) and checks it, and the checks lane runs the own checks (1 or 2 cores), then
-# synthesizes the derivative and runs its early check (4 cores). every level gets signoff run --early: the
-# block on its placed DEF, the ECO and the derivative on their synthesized netlists. a lane runs each of its
-# steps even after one fails, and fails at its end; the time of each step goes to build/ci/times.txt
+# what CI runs at every landing: four lanes side by side, each running its steps one after another with their
+# thread counts fixed, so that results repeat and the whole stays near 15 cores. the function lane runs the
+# sign-off command's function checks of the block and of the 8K120 derivative (6 cores), the layout lane
+# places the block (8 threads) and checks it, the checks lane runs the own proofs and checks (1 or 2 cores),
+# and the derivative lane makes the kit update, runs the derivative's review runs, then synthesizes it and
+# runs its early check (4 cores). every level gets signoff run --early: the block on its placed DEF, the ECO
+# and the derivative on their synthesized netlists. a lane runs each of its steps even after one fails, and
+# fails at its end; the time of each step goes to build/ci/times.txt
 CI_CORES_function = 6
 CI_CORES_layout = 6
-CI_CORES_checks = 4
+CI_CORES_checks = 2
+CI_CORES_derivative = 4
 CI_LANE_function = signoff-function signoff-function-8k120
 CI_LANE_layout = place equiv-placed early check-floorplan scan-shift scan-shift-bad early-eco
 CI_LANE_checks = xcheck xcheck-bad reset-formal reset-formal-bad fifo-formal fifo-formal-bad mutant-proofs \
-  mutant-proofs-bad kit-update kit-check kit-check-bad review-bench review-queue review-queue-bad early-8k120 \
-  test-reset-bench test-reset-bench-bad
+  mutant-proofs-bad kit-check kit-check-bad test-reset-bench test-reset-bench-bad
+# the kit update comes first in its own lane, before any other lane reads it
+CI_LANE_derivative = kit-update review-bench review-queue review-queue-bad early-8k120
 CI_TIMES = build/ci/times.txt
 
-.PHONY: ci ci-lane-function ci-lane-layout ci-lane-checks
+.PHONY: ci ci-lane-function ci-lane-layout ci-lane-checks ci-lane-derivative
 ci:
 	mkdir -p $(dir $(CI_TIMES)) && rm -f $(CI_TIMES)
-	@start=$$(date +%s); $(MAKE) -j3 ci-lane-function ci-lane-layout ci-lane-checks; status=$$?; \
+	@start=$$(date +%s); $(MAKE) -j4 ci-lane-function ci-lane-layout ci-lane-checks ci-lane-derivative; status=$$?; \
 	  echo "ci: all $$(( $$(date +%s) - start )) s" >> $(CI_TIMES); \
 	  echo "CI steps (lane, step, seconds, result):"; cat $(CI_TIMES); exit $$status
 
@@ -219,6 +222,9 @@ ci-lane-layout:
 
 ci-lane-checks:
 	@$(call ci_lane,checks)
+
+ci-lane-derivative:
+	@$(call ci_lane,derivative)
 
 # the whole sign-off of each level and the project's own checks of its layout, one level after another: the
 # one-engine block, its kit-update ECO (built on the block's layout) and the 8K120 derivative. SIGNOFF_LEVELS
