@@ -63,7 +63,7 @@ Derivative floorplan
 --------------------
 
 The derivative's floorplan picture is drawn from run r19's routed DEF, the
-layout of commit 236911e. Engine 0 holds the north band. Its five banks (e0)
+layout of commit 2c4d219. Engine 0 holds the north band. Its five banks (e0)
 stand along the north edge, its rate buffer at the east end of that edge
 against the notch's west wall, and its color history in a region west of
 centre. Engine 1 holds the south band, with its banks (e1) along the south
@@ -83,12 +83,12 @@ was drawn far from its macro. Run r19: the 8K120 derivative's closure (Engine
 0's rate buffer) gives the positions before and after the move.
 
 The histories in r19 spill over the edges of their regions, where r17's kept
-inside them. The clock-tree stage releases the regions, and in r19 the
-router's timing repair after the tree placed every cell again (wire +2.1%).
-In the routed layout, 12,496 of engine 0's 41,577 history cells and 8,652 of
-engine 1's 40,992 stand outside their regions, against 2 and 5 in r17, whose
-regions were the same. Timing after the tree met the clock (+67.8 ps at the
-flow's report).
+inside them. Placement leaves every history cell inside its region. The
+clock-tree stage releases the regions, and in r19 the router's timing repair
+after the tree placed every cell again (wire -0.3%). In the routed layout,
+11,597 of engine 0's 39,851 history cells and 8,327 of engine 1's 40,096
+stand outside their regions, against 2 and 5 in r17, whose regions were the
+same. Timing met the clock after the tree (+57.1 ps at the flow's report).
 
 Pictures
 --------
