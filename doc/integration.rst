@@ -517,8 +517,8 @@ The views were written by the views step of commit a53f083. Those of
 ``leech_dsc`` and ``leech_dsc_eco`` come from release 1.1's routed databases
 (run r15), and apart from the abstract's M5 obstructions every file is
 byte-identical to the views that r15 delivered. Those of ``leech_dsc_8k120``
-come from ``make views-8k120 JOBS=4`` on run r19's layout, which is not yet
-signed off. ``make top-trial`` gave these results, with ``TRIAL_LEVEL`` and
+come from ``make views-8k120 JOBS=2`` at commit ec886d2 on run r19's final
+layout (layout of commit 2c4d219). ``make top-trial`` gave these results, with ``TRIAL_LEVEL`` and
 ``TRIAL_VIEWS`` set to each level and its views. Slacks are the worst of each
 port group, in ps.
 
@@ -529,22 +529,22 @@ views                             release 1.1       release 1.1       run r19
 die of the top (um)               380.16 x 271.62   380.16 x 271.62   457.056 x 319.68
 nets joined, pin to pin           287 of 287        287 of 287        287 of 287
 router's DRC                      0 violations      0 violations      0 violations
-setup at SS, in_* inputs          +48.9             +40.8             +152.6
-setup at SS, in_ready, in_error   +286.0            +273.9            +148.6
-setup at SS, out_ready            +1,042.8          +1,034.8          +1,039.5
-setup at SS, out_* outputs        +1,147.9          +1,142.0          +1,122.2
-setup at SS, scan_in              +343.7            +333.5            +310.1
-setup at SS, scan_out             +201.3            +185.8            +198.3
-hold at FF, in_* inputs           +67.0             +70.4             +45.6
-hold at FF, in_ready, in_error    +147.2            +152.8            +178.3
-hold at FF, out_ready             +51.5             +53.5             +67.0
-hold at FF, out_* outputs         +68.4             +69.6             +92.3
-hold at FF, scan_in               +50.1             +52.6             +49.4
-hold at FF, scan_out              +51.1             +51.9             +132.4
-clock arrival at SS (ps)          clk 326.2,        clk 332.3,        clk 379.8,
-                                  link_clk 216.8    link_clk 221.5    link_clk 266.7
-clock arrival at FF (ps)          clk 198.5,        clk 202.2,        clk 224.0,
-                                  link_clk 120.7    link_clk 123.0    link_clk 150.6
+setup at SS, in_* inputs          +48.9             +40.8             +111.4
+setup at SS, in_ready, in_error   +286.0            +273.9            +244.9
+setup at SS, out_ready            +1,042.8          +1,034.8          +1,037.3
+setup at SS, out_* outputs        +1,147.9          +1,142.0          +1,095.3
+setup at SS, scan_in              +343.7            +333.5            +272.8
+setup at SS, scan_out             +201.3            +185.8            +232.3
+hold at FF, in_* inputs           +67.0             +70.4             +64.2
+hold at FF, in_ready, in_error    +147.2            +152.8            +135.4
+hold at FF, out_ready             +51.5             +53.5             +89.5
+hold at FF, out_* outputs         +68.4             +69.6             +88.0
+hold at FF, scan_in               +50.1             +52.6             +58.6
+hold at FF, scan_out              +51.1             +51.9             +127.0
+clock arrival at SS (ps)          clk 326.2,        clk 332.3,        clk 389.1,
+                                  link_clk 216.8    link_clk 221.5    link_clk 233.1
+clock arrival at FF (ps)          clk 198.5,        clk 202.2,        clk 233.2,
+                                  link_clk 120.7    link_clk 123.0    link_clk 131.0
 run time                          1 s               1 s               3 s
 ================================  ================  ================  ================
 
@@ -583,11 +583,11 @@ leech_dsc          out_data[57]      out_data[48]    207.216 to 207.240,       0
                                                      up to 103.596
 leech_dsc_eco      out_data[57]      out_data[48]    207.216 to 207.240,       0.024 um
                                                      up to 103.596
-leech_dsc_8k120    out_data[60]      out_data[59]    269.328 to 269.352,       0.024 um
-                                                     up to 130.067
-leech_dsc_8k120    out_data[123]     out_data[104]   281.424 to 281.448,       0.024 um
-                                                     up to 130.067
 =================  ================  ==============  ========================  ==========
+
+The derivative's final layout of run r19 has no shape of another net inside a
+channel. Its first layout of that run (attempt A) had two, in the channels of
+``out_data[60]`` and ``out_data[123]``, both at 0.024 um.
 
 Each shape is a wire end with its via on the track next to the pin's track,
 and stands exactly at the minimum spacing from the top's wire, so the scan
@@ -633,6 +633,6 @@ These points stay open for integration:
 - Views at the top. Each set passed the top-level trial against its abstract
   (see `Top-level trial`_), but no design rule check has seen the top's metal
   beside the block's merged GDS, and shapes of other nets stand at M5's
-  minimum spacing inside three of the abstract's channels.
+  minimum spacing inside one channel of the block's and the ECO's abstract.
 
 Run r15 left 2 of 30 mutants, one argued unreachable and one proved equivalent.

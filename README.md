@@ -131,9 +131,9 @@ project's checks of its routed layout (Building and signing off, Sign-off).
   ran without the flow's bars. The ECO swaps them, and the derivative's flow
   sets the bars.
 - The hand-off views pass the top-level trial against the abstract only. The
-  top's metal has not been checked against the block's merged GDS, and shapes
-  of other nets stand at M5's minimum spacing inside three of the abstract's
-  channels (integration notes, Top-level trial).
+  top's metal has not been checked against the block's merged GDS, and one
+  shape of another net stands at M5's minimum spacing inside a channel of the
+  block's and the ECO's abstract (integration notes, Top-level trial).
 - The derivative's `record` check fails until r19's `--record` writes its
   row, and is on `signoff/pending` until then.
 - The derivative's hold at FF was +2.7 ps at sign-off in r17, 4.5 ps below the
