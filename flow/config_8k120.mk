@@ -11,9 +11,6 @@ export CORE_HEIGHT_UM = 228.960
 export KIT_UPDATE_DIR = $(PROJECT_DIR)/build/kit_update
 export LAYER_PARASITICS_FILE = $(KIT_UPDATE_DIR)/layer_rc.tcl
 
-# engine 0's rate buffer on the north edge beside its entropy coder (r19)
-export RATE_BUFFER_NORTH = 1
-
 # floorplan and placement repairs within the bars, the kit update's included
 export HOOK_DONT_USE = 1
 
