@@ -63,32 +63,29 @@ Derivative floorplan
 --------------------
 
 The derivative's floorplan picture is drawn from run r19's routed DEF, the
-layout of commit 2c4d219. Engine 0 holds the north band. Its five banks (e0)
-stand along the north edge, its rate buffer at the east end of that edge
-against the notch's west wall, and its color history in a region west of
+layout of commit 98c80f1, whose placement is r17's and whose hold was
+repaired after routing. Engine 0 holds the north band. Its five banks (e0)
+stand along the north edge, and its color history in a region west of
 centre. Engine 1 holds the south band, with its banks (e1) along the south
-edge, its history in a region east of centre, and its rate buffer on the east
-edge under the notch.
+edge and its history in a region east of centre. Both rate buffers stand on
+the east edge under the notch, engine 0's west of engine 1's.
 
-Each engine's entropy coder and rate-buffer logic lie beside their own macro,
-engine 0's at the north centre and engine 1's in the southeast corner. The
+Engine 1's entropy coder and rate-buffer logic lie in the southeast corner
+beside its macro. Engine 0's lie at the north centre, about 110 um west and
+100 um north of their macro, between engine 0's history and the notch. The
 rate control sits east of engine 0's history, and the PPS decode just south
 of that history, west of centre. The output muxer, the link FIFO and the
 output stage lie under the notch edge beside the ``out_*`` pins. As in the
 block, the input formatter sits beside the output muxer, about 240 um east of
-the ``in_*`` pins.
+the ``in_*`` pins. Every history cell but 2 of engine 0's and 5 of engine
+1's stands inside its region.
 
-In r17 both rate buffers stood on the east edge, and engine 0's coder logic
-was drawn far from its macro. Run r19: the 8K120 derivative's closure (Engine
-0's rate buffer) gives the positions before and after the move.
-
-The histories in r19 spill over the edges of their regions, where r17's kept
-inside them. Placement leaves every history cell inside its region. The
-clock-tree stage releases the regions, and in r19 the router's timing repair
-after the tree placed every cell again (wire -0.3%). In the routed layout,
-11,597 of engine 0's 39,851 history cells and 8,327 of engine 1's 40,096
-stand outside their regions, against 2 and 5 in r17, whose regions were the
-same. Timing met the clock after the tree (+57.1 ps at the flow's report).
+Run r19 tried engine 0's rate buffer on the north edge against the notch's
+west wall, beside its coder. The coder-to-macro wire fell by 58%, but the
+layout lost to r17's placement at sign-off's extraction, and the histories
+spilled out of their regions after the clock tree, where the router's repair
+placed every cell again. Run r19: the 8K120 derivative's closure (Engine 0's
+rate buffer) gives both layouts.
 
 Pictures
 --------

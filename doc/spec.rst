@@ -686,14 +686,12 @@ Engine 1 takes the band below, and its five banks stand along the south edge.
 Each row is two facing pairs and a single bank, with a pin channel of 16 um
 in each pair. Each color history has a placement region at 60% density,
 centred at (0.30 W, 0.57 H) for engine 0 and at (0.65 W, 0.20 H) for engine 1,
-and both quantizers and the rate control are placed freely between them.
-Engine 0's rate buffer stands on the north edge against the notch's west wall,
-with its pins toward its entropy coder, which fills the north band east of the
-history. Engine 1's rate buffer stands under the notch edge against the east
-edge, with its pins toward the output muxer, the link FIFO and the output
-stage, which lie below the ``out_*`` pins. Run r19 moved engine 0's rate
-buffer there from beside engine 1's, where its coder's logic had been drawn
-about 110 um west and 100 um north of it. The input formatter and the PPS decode have no
+and both quantizers and the rate control are placed freely between them. Both
+rate buffers stand under the notch edge against the east edge, with their
+pins toward the output muxer, the link FIFO and the output stage, which lie
+below the ``out_*`` pins. Run r19 tried engine 0's rate buffer on the north
+edge beside its entropy coder, and kept this placement, which read better at
+sign-off's extraction. The input formatter and the PPS decode have no
 region, as in the one-engine block, where run r14 found that regions lost
 setup or hold. Pins, macro positions, regions and the power grid are derived
 from the outline and the netlist by query.

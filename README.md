@@ -16,7 +16,7 @@ and a 400 MHz link clock. The same RTL builds with one or two slice engines:
 ![Floorplans of the block and the 8K120 derivative at one scale](doc/images/readme_floorplans.png)
 
 Left, the block of run r15 at commit 749f8c8 (the layout of r13). Right, the
-derivative of run r19 (the layout of commit 2c4d219). Layout notes reads both.
+derivative of run r19 (the layout of commit 98c80f1). Layout notes reads both.
 Cells by unit: history red, prediction blue, quantizer light blue, mode
 decision navy, line buffer green, entropy coder purple, rate buffer lilac, input
 formatter brown, PPS decode tan, output muxer cyan, link FIFO teal, output
