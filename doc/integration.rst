@@ -350,7 +350,7 @@ core                    the die less 2.16 um on every edge, 366.336 x 228.96
 
 The abstract is built as the block's is. It closes M1 to M7 over the whole L
 and M8 and M9 only around the straps of the mesh, and no obstruction of any
-layer reaches into the notch. Its 40,938 threshold-implant shapes (r19) are
+layer reaches into the notch. Its 55,308 threshold-implant shapes (r19) are
 obstructions too. M5 is open above each notch-edge pin in a channel from
 y = 130.04 to 130.14, built as in the block (see `Outline`_).
 
@@ -491,7 +491,7 @@ library names are those of the block (see `Hand-off views`_), so a top reads
 one set or the other. As for the ECO, the three SPEF files are extracted with
 the kit update's scaled rules, and so are the parasitics behind each timing
 model. On r19's layout, ``make views-8k120`` compared the
-clock-to-output delay of 142 outputs across SS, TT and FF and found 236,895
+clock-to-output delay of 142 outputs across SS, TT and FF and found 237,852
 nets in each SPEF file, and the check refused both of its bad inputs.
 
 In r17, sign-off's DRC ran on 183 of the derivative's 912 windows, with the
@@ -517,8 +517,8 @@ The views were written by the views step of commit a53f083. Those of
 ``leech_dsc`` and ``leech_dsc_eco`` come from release 1.1's routed databases
 (run r15), and apart from the abstract's M5 obstructions every file is
 byte-identical to the views that r15 delivered. Those of ``leech_dsc_8k120``
-come from ``make views-8k120 JOBS=2`` at commit ec886d2 on run r19's final
-layout (layout of commit 2c4d219). ``make top-trial`` gave these results, with ``TRIAL_LEVEL`` and
+come from ``make views-8k120 JOBS=2`` at commit eae31c3 on run r19's final
+layout (layout of commit 98c80f1). ``make top-trial`` gave these results, with ``TRIAL_LEVEL`` and
 ``TRIAL_VIEWS`` set to each level and its views. Slacks are the worst of each
 port group, in ps.
 
@@ -529,22 +529,22 @@ views                             release 1.1       release 1.1       run r19
 die of the top (um)               380.16 x 271.62   380.16 x 271.62   457.056 x 319.68
 nets joined, pin to pin           287 of 287        287 of 287        287 of 287
 router's DRC                      0 violations      0 violations      0 violations
-setup at SS, in_* inputs          +48.9             +40.8             +111.4
-setup at SS, in_ready, in_error   +286.0            +273.9            +244.9
-setup at SS, out_ready            +1,042.8          +1,034.8          +1,037.3
-setup at SS, out_* outputs        +1,147.9          +1,142.0          +1,095.3
-setup at SS, scan_in              +343.7            +333.5            +272.8
-setup at SS, scan_out             +201.3            +185.8            +232.3
-hold at FF, in_* inputs           +67.0             +70.4             +64.2
-hold at FF, in_ready, in_error    +147.2            +152.8            +135.4
-hold at FF, out_ready             +51.5             +53.5             +89.5
-hold at FF, out_* outputs         +68.4             +69.6             +88.0
-hold at FF, scan_in               +50.1             +52.6             +58.6
-hold at FF, scan_out              +51.1             +51.9             +127.0
-clock arrival at SS (ps)          clk 326.2,        clk 332.3,        clk 389.1,
-                                  link_clk 216.8    link_clk 221.5    link_clk 233.1
-clock arrival at FF (ps)          clk 198.5,        clk 202.2,        clk 233.2,
-                                  link_clk 120.7    link_clk 123.0    link_clk 131.0
+setup at SS, in_* inputs          +48.9             +40.8             +130.4
+setup at SS, in_ready, in_error   +286.0            +273.9            +174.0
+setup at SS, out_ready            +1,042.8          +1,034.8          +1,090.7
+setup at SS, out_* outputs        +1,147.9          +1,142.0          +1,190.5
+setup at SS, scan_in              +343.7            +333.5            +266.6
+setup at SS, scan_out             +201.3            +185.8            +250.8
+hold at FF, in_* inputs           +67.0             +70.4             +60.1
+hold at FF, in_ready, in_error    +147.2            +152.8            +96.4
+hold at FF, out_ready             +51.5             +53.5             +63.7
+hold at FF, out_* outputs         +68.4             +69.6             +72.7
+hold at FF, scan_in               +50.1             +52.6             +72.3
+hold at FF, scan_out              +51.1             +51.9             +122.7
+clock arrival at SS (ps)          clk 326.2,        clk 332.3,        clk 376.1,
+                                  link_clk 216.8    link_clk 221.5    link_clk 194.1
+clock arrival at FF (ps)          clk 198.5,        clk 202.2,        clk 232.6,
+                                  link_clk 120.7    link_clk 123.0    link_clk 107.0
 run time                          1 s               1 s               3 s
 ================================  ================  ================  ================
 
@@ -586,8 +586,9 @@ leech_dsc_eco      out_data[57]      out_data[48]    207.216 to 207.240,       0
 =================  ================  ==============  ========================  ==========
 
 The derivative's final layout of run r19 has no shape of another net inside a
-channel. Its first layout of that run (attempt A) had two, in the channels of
-``out_data[60]`` and ``out_data[123]``, both at 0.024 um.
+channel. The layouts of that run with engine 0's rate buffer moved had two
+and none, the first in the channels of ``out_data[60]`` and
+``out_data[123]``, both at 0.024 um.
 
 Each shape is a wire end with its via on the track next to the pin's track,
 and stands exactly at the minimum spacing from the top's wire, so the scan
