@@ -37,6 +37,11 @@ foreach net [$block getNets] {
 # repair within the flow's bars, the kit update's included
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+# a hold buffer can put a slew limit on a net that had none: in r19 a line-buffer write bus to four banks,
+# whose only loads were macro pins, read 321.7 ps against 320 at the new buffer's input at sign-off. slew and
+# capacitance are repaired after the hold repair, with a margin, and hold once more after that
+repair_timing -hold -hold_margin $margin -setup_margin $::env(SIGNOFF_HOLD_SETUP_MARGIN)
+repair_design -slew_margin $::env(SIGNOFF_HOLD_DRV_MARGIN) -cap_margin $::env(SIGNOFF_HOLD_DRV_MARGIN)
 repair_timing -hold -hold_margin $margin -setup_margin $::env(SIGNOFF_HOLD_SETUP_MARGIN)
 
 # new and resized cells take sites, the rest stay
