@@ -34,9 +34,13 @@ r16     54f32ce    synthesis (8K120)   -74.4 ideal     -            not run    n
 r17 A   54f32ce    GDS (8K120)         +27.2 final     0            +2.6       not read    0      not read
 r17     f53eaf0    GDS, sign-off       +38.7 sign-off  0            +2.7       0 (real)    0      39,926
 r18     9080a31    clean sign-off      +54.7 sign-off  0            +8.8       0 (real)    0      23,913
+r19 A   236911e    GDS, part sign-off  +65.5 so-extr.  0            +14.0      0 (real)    0      39,794
+r19 B   2c4d219    GDS, part sign-off  +29.6 so-extr.  0            +10.3      0 (real)    0      40,035
+r19     98c80f1    sign-off            +38.7 sign-off  0            +13.1      0 (real)    0      39,967
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
+"so-extr." is the flow's final report on sign-off's extraction (r19 on).
 The r03 figures are after extraction at the final report (setup at the slow
 corner, hold at the fast one); its overflow is against the real tracks, and
 its DRC count is the router's.
@@ -86,6 +90,10 @@ its DRC count is the router's.
 - r18_one_engine.rst: the one-engine levels built and signed off again from a
   clean checkout of 9080a31, with the derivative's RTL and flow changes in:
   the same netlist and figures as r15.
+- r19_8k120_closure.rst: the derivative's hold stage on sign-off's extraction,
+  the tried move of engine 0's rate buffer (attempts A and B, not kept), the
+  scan stitch fix, and the closure sign-off with ``--record``: every check but
+  ``electrical`` (one pin 1.7 ps over its slew limit) passed.
 
 Sign-off command, partial runs
 ------------------------------
