@@ -323,10 +323,12 @@ the same RTL with two engines, for 8K at 120 frames a second. It keeps the
 cell name ``leech_dsc``, every port, the pin edges and the L shape with the
 notch at the northeast, and has 12 macros. It was built on the updated kit
 from synthesis on, so it needs no ECO of its own and is delivered as one set
-of views. Every figure of the derivative is from run r17, its first full pass
-(layout of commit f53eaf0). That run is not a sign-off. Of its checks, 28
-passed and the record check failed, because the table of runs has no row for
-the level yet. The figures will change with the closure run.
+of views. The derivative is not signed off. Its closure run r19 (layout of
+commit 98c80f1) passed every check of the sign-off but ``electrical``, where
+one pin stood 1.7 ps over its slew limit, which the flow now repairs. The
+timing, power and IR figures below are from r19; the clock, port and scan
+figures are from run r17, whose clock tree and placement r19 keeps, and its
+views and top-level trial are from r19's layout.
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,15 +418,15 @@ them with 5% on-chip variation, as for the block. The constraints and the
 port budgets are those of the block (see `Port timing`_).
 
 =================================  =================================================
-figure                             run r17
+figure                             run r19 (r17 where named)
 =================================  =================================================
 setup, functional mode, SS         +38.7 ps
-hold, functional mode, FF          +2.7 ps
-setup, shift, SS                   +904.0 ps
-hold into a lockup latch, FF       +12.8 ps
-clock-pin slew, TT                 47.4 ps
-power at TT on the workload        118.25 mW
-power of the 12 macros             63.66 mW of the above, an estimate
+hold, functional mode, FF          +13.1 ps
+setup, shift, SS                   +904.1 ps
+hold into a lockup latch, FF       +23.7 ps (project check)
+clock-pin slew, TT                 47.4 ps (r17)
+power at TT on the workload        118.3 mW
+power of the 12 macros             63.66 mW in r17, an estimate
 static IR drop                     1.05% (7.34 mV) on VDD, 1.20% (8.39 mV) on VSS
 =================================  =================================================
 
