@@ -66,7 +66,7 @@ bench:
 bench-two:
 	$(MAKE) bench LEVEL=leech_dsc_8k120
 
-signoff-function:
+signoff-function: $(SYNTH_NETLIST)
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(LEVEL_BUILD)/signoff/function
 
 # layout through global and detailed placement
@@ -179,52 +179,81 @@ early-eco: synth
 signoff-function-8k120:
 	$(MAKE) signoff-function LEVEL=leech_dsc_8k120
 
-# what CI runs at every landing: four lanes side by side, each running its steps one after another with their
-# thread counts fixed, so that results repeat and the whole stays near 15 cores. the function lane runs the
-# sign-off command's function checks of the block and of the 8K120 derivative (6 cores), the layout lane
-# places the block (8 threads) and checks it, the checks lane runs the own proofs and checks (1 or 2 cores),
-# and the derivative lane makes the kit update, runs the derivative's review runs, then synthesizes it and
-# runs its early check (4 cores). every level gets signoff run --early: the block on its placed DEF, the ECO
-# and the derivative on their synthesized netlists. a lane runs each of its steps even after one fails, and
-# fails at its end; the time of each step goes to build/ci/times.txt
-CI_CORES_function = 6
-CI_CORES_layout = 6
+# what CI runs at every landing: five lanes side by side, each running its steps one after another with their
+# thread counts fixed, so that results repeat and the whole stays near 15 cores. the prep lane makes the kit
+# update and synthesizes the block and the derivative (4 threads each); a lane that reads a netlist or the kit
+# update first waits for it (ci-wait-prep), so that no lane reads a file that another is writing. the function
+# lanes run the sign-off command's function checks of the block (4 cores) and of the 8K120 derivative (5
+# cores), the layout lane places the block (4 threads) and checks it, and the checks lane runs the own proofs,
+# checks and the derivative's review runs (2 cores). every level gets signoff run --early: the block on its
+# placed DEF, the ECO and the derivative on their synthesized netlists. a lane runs each of its steps even after
+# one fails, and fails at its end. each step's output goes to build/ci/logs/, the time of each to
+# build/ci/times.txt, and the free memory and disk, every 5 s, to build/ci/resources.txt; the summary ends with
+# the last lines of every failed step
+CI_DIR = build/ci
+CI_TIMES = $(CI_DIR)/times.txt
+CI_WAIT_LIMIT = 1800
+CI_LANES = prep function function8k layout checks
+CI_CORES_prep = 8
+CI_CORES_function = 4
+CI_CORES_function8k = 5
+CI_CORES_layout = 4
 CI_CORES_checks = 2
-CI_CORES_derivative = 4
-CI_LANE_function = signoff-function signoff-function-8k120
-CI_LANE_layout = place equiv-placed early check-floorplan scan-shift scan-shift-bad early-eco
+CI_LANE_prep = ci-prep
+CI_LANE_function = ci-wait-prep signoff-function early-eco
+CI_LANE_function8k = ci-wait-prep signoff-function-8k120
+CI_LANE_layout = ci-wait-prep place equiv-placed early check-floorplan scan-shift scan-shift-bad early-8k120
 CI_LANE_checks = xcheck xcheck-bad reset-formal reset-formal-bad fifo-formal fifo-formal-bad mutant-proofs \
-  mutant-proofs-bad kit-check kit-check-bad test-reset-bench test-reset-bench-bad
-# the kit update comes first in its own lane, before any other lane reads it
-CI_LANE_derivative = kit-update review-bench review-queue review-queue-bad early-8k120
-CI_TIMES = build/ci/times.txt
+  mutant-proofs-bad test-reset-bench test-reset-bench-bad review-bench review-queue review-queue-bad \
+  ci-wait-prep kit-check kit-check-bad
 
-.PHONY: ci ci-lane-function ci-lane-layout ci-lane-checks ci-lane-derivative
+.PHONY: ci ci-prep ci-synth-block ci-synth-8k120 ci-wait-prep $(addprefix ci-lane-,$(CI_LANES))
 ci:
-	mkdir -p $(dir $(CI_TIMES)) && rm -f $(CI_TIMES)
-	@start=$$(date +%s); $(MAKE) -j4 ci-lane-function ci-lane-layout ci-lane-checks ci-lane-derivative; status=$$?; \
+	rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/logs
+	@start=$$(date +%s); \
+	  ( while :; do echo "$$(( $$(date +%s) - start )) $$(awk '/MemAvailable/ {print int($$2 / 1024)}' /proc/meminfo) \
+	    $$(df -Pm $(CI_DIR) | awk 'NR == 2 {print $$4}')"; sleep 5; done ) > $(CI_DIR)/resources.txt & monitor=$$!; \
+	  $(MAKE) -j5 $(addprefix ci-lane-,$(CI_LANES)); status=$$?; \
+	  kill $$monitor; \
 	  echo "ci: all $$(( $$(date +%s) - start )) s" >> $(CI_TIMES); \
-	  echo "CI steps (lane, step, seconds, result):"; cat $(CI_TIMES); exit $$status
+	  echo "CI steps (lane, step, seconds, result):"; cat $(CI_TIMES); \
+	  awk 'NR == 1 || $$2 < mem {mem = $$2} NR == 1 || $$3 < disk {disk = $$3} \
+	    END {print "least memory available: " mem " MB; least disk free: " disk " MB (every 5 s)"}' $(CI_DIR)/resources.txt; \
+	  for log in $$(awk '$$4 == "FAILED" {print "$(CI_DIR)/logs/" $$1 "." $$2 ".log"}' $(CI_TIMES)); do \
+	    echo "--- last lines of $$log"; tail -n 12 $$log; \
+	  done; exit $$status
 
-# $(call ci_lane,LANE) runs the lane's steps
+# the kit update first, then both netlists side by side
+ci-prep:
+	$(MAKE) kit-update
+	$(MAKE) -j2 ci-synth-block ci-synth-8k120
+
+ci-synth-block:
+	$(MAKE) synth LEVEL=leech_dsc
+
+ci-synth-8k120:
+	$(MAKE) synth LEVEL=leech_dsc_8k120
+
+# waits for the prep lane's end, and fails where it failed or did not end in time
+ci-wait-prep:
+	@waited=0; while [ ! -f $(CI_DIR)/lane.prep ] && [ $$waited -lt $(CI_WAIT_LIMIT) ]; do \
+	  sleep 2; waited=$$(( waited + 2 )); done; \
+	  if [ "$$(cat $(CI_DIR)/lane.prep 2>/dev/null)" != passed ]; then \
+	    echo "ci: the prep lane failed or did not end within $(CI_WAIT_LIMIT) s"; exit 1; fi
+
+# $(call ci_lane,LANE) runs the lane's steps, each into its own log, and writes the lane's result to
+# build/ci/lane.LANE at its end
 ci_lane = failed=""; for step in $(CI_LANE_$(1)); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) -j1 $$step SIGNOFF_CORES=$(CI_CORES_$(1)); then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
-	  echo "$(1) $$step $$(( $$(date +%s) - start )) $$result" >> $(CI_TIMES); \
+	  start=$$(date +%s); log=$(CI_DIR)/logs/$(1).$$step.log; \
+	  if $(MAKE) -j1 $$step SIGNOFF_CORES=$(CI_CORES_$(1)) JOBS=$(CI_CORES_$(1)) > $$log 2>&1; then result=passed; \
+	  else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "$(1) $$step $$(( $$(date +%s) - start )) $$result" | tee -a $(CI_TIMES); \
 	done; \
-	if [ -n "$$failed" ]; then echo "ci lane $(1) failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo failed > $(CI_DIR)/lane.$(1); echo "ci lane $(1) failed:$$failed"; exit 1; fi; \
+	echo passed > $(CI_DIR)/lane.$(1)
 
-ci-lane-function:
-	@$(call ci_lane,function)
-
-ci-lane-layout:
-	@$(call ci_lane,layout)
-
-ci-lane-checks:
-	@$(call ci_lane,checks)
-
-ci-lane-derivative:
-	@$(call ci_lane,derivative)
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@$(call ci_lane,$*)
 
 # the whole sign-off of each level and the project's own checks of its layout, one level after another: the
 # one-engine block, its kit-update ECO (built on the block's layout) and the 8K120 derivative. SIGNOFF_LEVELS
