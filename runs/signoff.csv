@@ -16,19 +16,19 @@ leech_dsc,timed_endpoints,60597
 leech_dsc,wire_length_um,1.10208e+06
 leech_dsc_8k120,bench_cycles,8177
 leech_dsc_8k120,bench_pixels_per_kcycle,6000
-leech_dsc_8k120,cell_area_um2,31327.1
+leech_dsc_8k120,cell_area_um2,31333.3
 leech_dsc_8k120,core_area_um2,83876.3
 leech_dsc_8k120,die_area_um2,86466.6
 leech_dsc_8k120,excepted_endpoints,610
 leech_dsc_8k120,exceptions,18
-leech_dsc_8k120,hold_slack_ns,0.013059
+leech_dsc_8k120,hold_slack_ns,0.013908
 leech_dsc_8k120,max_delays_ns,3.75
 leech_dsc_8k120,period_ns,1.25
-leech_dsc_8k120,power_mw,118.3
-leech_dsc_8k120,setup_slack_ns,0.038691
+leech_dsc_8k120,power_mw,118.309
+leech_dsc_8k120,setup_slack_ns,0.039078
 leech_dsc_8k120,synth_cells,183020
 leech_dsc_8k120,timed_endpoints,103579
-leech_dsc_8k120,wire_length_um,1.98186e+06
+leech_dsc_8k120,wire_length_um,1.98177e+06
 leech_dsc_eco,bench_cycles,15848
 leech_dsc_eco,bench_pixels_per_kcycle,3000
 leech_dsc_eco,cell_area_um2,16194.7
