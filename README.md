@@ -28,7 +28,7 @@ stage pink, engine pipeline yellow, rate control orange.
 |---|---|---|---|---|
 | 1.0 | `leech_dsc`, `leech_dsc_eco` | e4ad722 | r13 | released |
 | 1.1 | `leech_dsc`, `leech_dsc_eco` | 749f8c8 | r15 | released, current |
-| 2.0 | adds `leech_dsc_8k120` | not yet | r17 first pass, r19 closure | in progress |
+| 2.0 | adds `leech_dsc_8k120` | not yet | r19 closure, r20 and r21 sign-off | in progress: the derivative signed off (r21), release runs not made |
 
 The `signoff` command is the project's sign-off, and only its verdict SIGNOFF
 PASS signs a level off. Run r15, one `make signoff JOBS=8 SIGNOFF_ARGS=--record`
@@ -38,8 +38,10 @@ release runs passed (record 17 of 17 each). Run r18 built both again at 9080a31
 with the same figures. The derivative's closure run r19 (layout of commit
 98c80f1, `--record`) passed every check but `electrical`, where one hold
 buffer of the new hold repair left a pin 1.7 ps over its slew limit. The flow
-now repairs that (99b0859), and the derivative is not signed off until the
-next whole run, the release run of 2.0, which has not been made.
+now repairs that (99b0859). Run r21, a whole sign-off of that layout (built at
+f4c57cd) after r20's `--record`, ended `SIGNOFF PASS leech_dsc_8k120: 28
+passed` with `record` passing (Runs r20 and r21: the derivative signed off).
+Release 2.0 has not been made.
 
 ## Targets and results
 
@@ -136,13 +138,10 @@ project's checks of its routed layout (Building and signing off, Sign-off).
   top's metal has not been checked against the block's merged GDS, and one
   shape of another net stands at M5's minimum spacing inside a channel of the
   block's and the ECO's abstract (integration notes, Top-level trial).
-- The derivative is not signed off: r19's `electrical` check found one pin
-  1.7 ps over the slew limit at SS, which the flow's hold stage now repairs
-  (Run r19: the 8K120 derivative's closure, Sign-off); the rebuilt layout
-  has had no whole sign-off yet.
-- CI took 1,329 s on a clean clone, over the 20-minute aim. The function
-  lane runs the block's and the derivative's function checks one after the
-  other (586 and 743 s); splitting them was not tried.
+- CI's last landed run failed; the lanes raced for the derivative's netlist.
+  Commit a00d93f adds a prep lane and five lanes: 736 s on a clean clone with
+  an empty HOME, beside run r20's sign-off (not alone); the table above is
+  of the older four lanes at 98c80f1.
 - Release 2.0 (one clean `make signoff` of all three levels and the release
   runs) has not been made.
 - Engine 0's coder and rate-buffer logic stand about 110 um west and 100 um
