@@ -48,10 +48,10 @@ Release 2.0 has not been made.
 Timing is after extraction with 5% of on-chip variation, setup at SS and hold
 at FF. The ECO and the derivative are extracted with the kit update's rules.
 
-| target | required | `leech_dsc` (r15) | `leech_dsc_eco` (r15) | `leech_dsc_8k120` (r19) |
+| target | required | `leech_dsc` (r15) | `leech_dsc_eco` (r15) | `leech_dsc_8k120` (r19; verdict and clocks r20/r21) |
 |---|---|---|---|---|
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 26 checks pass; `electrical` (one pin 1.7 ps over its slew limit) fails |
-| clocks | core 1.25 ns, link 2.5 ns | setup +54.7 ps, hold +8.8 ps, link met | setup +26.8 ps, hold +8.3 ps, link met | setup +38.7 ps, hold +13.1 ps, link met |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (r21) |
+| clocks | core 1.25 ns, link 2.5 ns | setup +54.7 ps, hold +8.8 ps, link met | setup +26.8 ps, hold +8.3 ps, link met | setup +39.1 ps, hold +13.9 ps, link met (r20) |
 | scan shift | 100 MHz, 8 chains flushed through the routed netlist | setup +950.0 ps, hold +8.8 ps, lockup-latch hold +21.6 ps | setup +947.8 ps, hold +8.3 ps, lockup-latch hold +21.9 ps | setup +904.1 ps, lockup-latch hold +23.7 ps, 24,785 scan flops |
 | margin for the kit update | 40 ps of setup at the first closure (review R11) | +54.7 ps | spent, +26.8 ps left | - |
 | throughput | at least 2,970 (one engine) or 5,940 (two engines) source pixels a kilocycle | 3,000 | 3,000 | 6,000 |
@@ -65,7 +65,7 @@ at FF. The ECO and the derivative are extracted with the kit update's rules.
 | hold buffers | (issue 8) | 1,907, 1.7% of cells | the block's, and 38 cells added | 4,625, 2.1% of cells (556 from the repair on sign-off's extraction) |
 | power | from the workload | 86.1 mW at TT | 86.7 mW at TT | 118.3 mW at TT (the macros' share an estimate, 63.66 mW in r17) |
 | static IR drop | 3% on VDD and VSS | 0.85% VDD, 0.78% VSS | 0.85% VDD, 0.78% VSS | 1.05% VDD, 1.20% VSS |
-| routing | no violation, signals on M1 to M7 | 0 violations, opens or shorts | the same, 9,917 nets routed again | 0 violations, no overflow; one pin 1.7 ps over its slew limit at SS (r19) |
+| routing | no violation, signals on M1 to M7 | 0 violations, opens or shorts | the same, 9,917 nets routed again | 0 violations, no overflow; no slew or capacitance miss (r21) |
 | DRC, LVS, crossings | pass | pass | pass, and `frozen` (outline, pins, M8 to M9) | pass |
 | equivalence | routed netlist equal to the synthesized netlist and the RTL | `equiv`, `rtl` and `equiv-final` pass | the same | the same |
 | testbench, coverage, mutants | every locked run passes, 90% of lines and branches, 85% of mutants | pass, 99.3%, 98.8%, 28 of 30 | the same RTL | all 12 runs, the review runs and the test-mode reset run pass, 99.3%, 98.8%, 29 of 30, the survivor proved equivalent |
