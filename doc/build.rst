@@ -55,13 +55,21 @@ and SDC per mode) into ``build/flow/views``, ``build/eco/views`` and
 CI
 --
 
-``make ci`` runs three lanes side by side: the sign-off command's function
-checks, the layout lane (synthesis and placement of the block, then its
-placed checks and the early checks) and the other checks. Each lane runs its
-steps in a row at a fixed thread count (6, 6 and 4 cores for the sign-off
-command), so that every result repeats and the whole stays within 15 cores.
-A lane runs all its steps even after one fails, and fails at its end. The
-time of each step goes to ``build/ci/times.txt``.
+``make ci`` runs five lanes side by side. The prep lane writes the kit
+update and then synthesizes the block and the derivative side by side; every
+step of another lane that reads those files first waits for it
+(``ci-wait-prep``), so that no lane reads a file that another is writing. The
+function lane runs the sign-off command's function checks of the block (4
+cores) and the ECO's early check, the function8k lane those of the derivative
+(5 cores), the layout lane the block's placement (4 threads), its placed
+checks and the derivative's early check, and the checks lane the project's own proofs and checks and the
+derivative's review runs (2 cores). Each lane runs its steps in a row at a
+fixed thread count, so that every result repeats and the whole stays within 15
+cores. A lane runs all its steps even after one fails, and fails at its end.
+Each step's output goes to ``build/ci/logs/LANE.STEP.log`` and its time to
+``build/ci/times.txt``; the free memory and disk are sampled every 5 s into
+``build/ci/resources.txt``, and the summary ends with the least of each and
+the last lines of every failed step.
 
 Every level gets the sign-off command's early check: the block on its placed
 DEF, the ECO and the 8K120 derivative on their synthesized netlists. The

@@ -46,3 +46,24 @@ top-channels:
 top-channels-bad:
 	sh tests/top/run_channels_bad.sh $(TRIAL_TECH_LEF) $(TRIAL_VIEWS)/leech_dsc.lef $(TRIAL_DEF) $(TRIAL_LEVEL) \
 	  $(CHANNELS_DIR)/bad_$(TRIAL_LEVEL)
+
+# the kit's DRC deck on windows round every place where the trial's top metal comes within 1 um of the block,
+# with the level's GDS in place of the abstract, against the same windows of the block alone. the bad input adds
+# an M5 shape 12 nm beside one top wire, which must fail it
+TRIAL_GDS ?= $(TRIAL_VIEWS)/leech_dsc.gds
+MERGED_DRC_DIR = build/top_trial/merged_drc
+
+.PHONY: top-merged-drc top-merged-drc-bad
+
+top-merged-drc:
+	python3 tests/top/merged_drc.py $(PLATFORM_DIR) $(TRIAL_VIEWS)/leech_dsc.lef $(TRIAL_GDS) $(TRIAL_DIR)/top.def \
+	  $(MERGED_DRC_DIR)/$(TRIAL_LEVEL)
+
+top-merged-drc-bad:
+	@mkdir -p $(MERGED_DRC_DIR); \
+	  python3 tests/top/merged_drc.py $(PLATFORM_DIR) $(TRIAL_VIEWS)/leech_dsc.lef $(TRIAL_GDS) $(TRIAL_DIR)/top.def \
+	  $(MERGED_DRC_DIR)/bad_$(TRIAL_LEVEL) --patch > $(MERGED_DRC_DIR)/bad_$(TRIAL_LEVEL).txt 2>&1; status=$$?; \
+	  cat $(MERGED_DRC_DIR)/bad_$(TRIAL_LEVEL).txt; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL merged-drc: .*new with the top's metal: M5" $(MERGED_DRC_DIR)/bad_$(TRIAL_LEVEL).txt; \
+	  then echo "top-merged-drc-bad: the patched top was refused for its M5 shape"; \
+	  else echo "top-merged-drc-bad: the patched top was not refused for its M5 shape"; exit 1; fi
