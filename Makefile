@@ -159,8 +159,8 @@ picture-floorplan: layout
 .PHONY: picture-readme
 picture-readme:
 	python3 scripts/readme_picture.py doc/images/readme_floorplans.png 800 \
-	  doc/images/floorplan.png 293.76x185.22 "leech_dsc, run r15 (749f8c8)" \
-	  doc/images/floorplan_8k120.png 370.656x233.28 "leech_dsc_8k120, run r19"
+	  doc/images/floorplan.png 293.76x185.22 "leech_dsc, run r22 (b17c743)" \
+	  doc/images/floorplan_8k120.png 370.656x233.28 "leech_dsc_8k120, run r22 (b17c743)"
 
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(LEVEL_BUILD)/signoff/early
