@@ -83,8 +83,10 @@ Other targets
 sign-off command and ``make bench-two`` runs it on the derivative. ``make
 review-bench`` and ``make review-queue`` run the derivative's review runs,
 ``make mutant-proofs`` the proofs behind the equivalent mutants, ``make
-test-reset-bench`` the test-mode reset bench and ``make top-trial`` the
-top-level trial of the hand-off views. ``make synth``, ``make place``, ``make
+test-reset-bench`` the test-mode reset bench, ``make top-trial`` the
+top-level trial of the hand-off views, ``make top-channels`` the scan of the
+abstract's channels and ``make top-merged-drc`` the design rule check of the
+trial's top with the level's GDS in it (each with ``TRIAL_LEVEL``). ``make synth``, ``make place``, ``make
 layout``, ``make eco``, ``make image``, ``make picture``, ``make
 picture-routed``, ``make picture-floorplan`` and ``make picture-readme`` take
 ``LEVEL`` where it applies.

@@ -96,6 +96,11 @@ included, with the macros outlined and named and the pins marked by group.
 The power mesh and the signal wires are left out. The legend stands on the
 right of the full-size pictures.
 
+The units' colours: history red, prediction blue, quantizer light blue, mode
+decision navy, line buffer green, entropy coder purple, rate buffer lilac,
+input formatter brown, PPS decode tan, output muxer cyan, link FIFO teal,
+output stage pink, engine pipeline yellow, rate control orange.
+
 =========================================  =========================  ==================================
 picture                                    layout                     made by
 =========================================  =========================  ==================================
