@@ -318,17 +318,19 @@ ECO's sign-off verdict and figures, see the README's targets table.
 8K120 derivative
 ----------------
 
-The two-engine derivative ``leech_dsc_8k120`` (release 2.0, in progress) is
-the same RTL with two engines, for 8K at 120 frames a second. It keeps the
-cell name ``leech_dsc``, every port, the pin edges and the L shape with the
-notch at the northeast, and has 12 macros. It was built on the updated kit
-from synthesis on, so it needs no ECO of its own and is delivered as one set
-of views. The derivative is not signed off. Its closure run r19 (layout of
-commit 98c80f1) passed every check of the sign-off but ``electrical``, where
-one pin stood 1.7 ps over its slew limit, which the flow now repairs. The
-timing, power and IR figures below are from r19; the clock, port and scan
-figures are from run r17, whose clock tree and placement r19 keeps, and its
-views and top-level trial are from r19's layout.
+The two-engine derivative ``leech_dsc_8k120`` (release 2.0) is the same RTL
+with two engines, for 8K at 120 frames a second. It keeps the cell name
+``leech_dsc``, every port, the pin edges and the L shape with the notch at
+the northeast, and has 12 macros. It was built on the updated kit from
+synthesis on (the kit update's barred cells and scaled extraction rules), so
+it has no ECO of its own and is delivered as one set of views. Run r22,
+release 2.0's ``make signoff`` from a clean checkout of commit b17c743,
+signed it off (SIGNOFF PASS, 28 checks), and run r23 built the same commit
+again on a new machine with the same figures, signed it off again and ran
+its release run (SIGNOFF PASS, 29 checks, on the locked testbench
+alone). Every figure below is from r22's sign-off
+reports, project checks and views, which r23's equal, unless another run is
+named.
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +354,7 @@ core                    the die less 2.16 um on every edge, 366.336 x 228.96
 
 The abstract is built as the block's is. It closes M1 to M7 over the whole L
 and M8 and M9 only around the straps of the mesh, and no obstruction of any
-layer reaches into the notch. Its 55,308 threshold-implant shapes (r19) are
+layer reaches into the notch. Its threshold-implant shapes are
 obstructions too. M5 is open above each notch-edge pin in a channel from
 y = 130.04 to 130.14, built as in the block (see `Outline`_).
 
@@ -363,7 +365,7 @@ The pins follow the block's rules (see `Pins`_): the same layers, shapes,
 pitches and order, the input bus centred at 0.4 of the core height, and the
 notch pins 0.1 um inside the notch edge, here from y = 129.84 to 130.04. The
 table gives pin centres along the edge, read from the LEF of ``make views``
-and from r17's final DEF, which agree.
+on r22's layout.
 
 ======  =====  =====  =========================================  ====  =======  =======
 edge    layer  pitch  ports, in order                            pins  first    last
@@ -418,16 +420,19 @@ them with 5% on-chip variation, as for the block. The constraints and the
 port budgets are those of the block (see `Port timing`_).
 
 =================================  =================================================
-figure                             run r19 (r17 where named)
+figure                             run r22
 =================================  =================================================
-setup, functional mode, SS         +38.7 ps
-hold, functional mode, FF          +13.1 ps
+setup, functional mode, SS         +39.1 ps
+hold, functional mode, FF          +13.9 ps
 setup, shift, SS                   +904.1 ps
 hold into a lockup latch, FF       +23.7 ps (project check)
-clock-pin slew, TT                 47.4 ps (r17)
+clock-pin slew, TT                 48.0 ps
 power at TT on the workload        118.3 mW
-power of the 12 macros             63.66 mW in r17, an estimate
+power of the 12 macros             63.66 mW, an estimate (27.66 mW from the
+                                   typical view and 3 mW a macro added)
 static IR drop                     1.05% (7.34 mV) on VDD, 1.20% (8.39 mV) on VSS
+hold buffers                       4,703, 2.1% of 222,707 core cells (project
+                                   hold report)
 =================================  =================================================
 
 The clocks are built as in the block. The mean insertion delay is from
@@ -439,7 +444,7 @@ from the mean, from sign-off's clock check.
 ==========  ======  ===================  ====================  =========  ==============
 clock       corner  mean insertion (ps)  range over registers  skew (ps)  port skew (ps)
 ==========  ======  ===================  ====================  =========  ==============
-clk         SS      354.9                329.1 to 384.3        55.3       27.7
+clk         SS      354.9                329.1 to 384.4        55.3       27.7
 clk         TT      270.0                                                 21.7
 clk         FF      221.6                199.4 to 247.5        48.1       18.3
 link_clk    SS      109.6                100.0 to 117.8        17.8       10.4
@@ -448,27 +453,28 @@ link_clk    FF      64.3                 58.4 to 68.6          10.2       6.2
 ==========  ======  ===================  ====================  =========  ==============
 
 The worst slack of each port group in the functional mode, against the
-block's budgets, is given below (r17, sign-off's timing reports). The worst
-setup path to ``in_ready`` starts at the core reset synchronizer, and that to
-``out_valid`` at the link reset synchronizer (see `Resets`_).
+block's budgets, is given below, taken from the endpoint slacks of r22's
+sign-off timing check at SS and FF. The worst setup path to ``in_ready``
+starts at the core reset synchronizer, and that to ``out_valid`` at the link
+reset synchronizer (see `Resets`_).
 
 ==========================================  ========  ======  ===========  ==========
 ports                                       clock     budget  setup at SS  hold at FF
 ==========================================  ========  ======  ===========  ==========
-in_data, in_cfg, in_valid                   clk       560     +135.2       +25.3
-in_ready, in_error                          clk       560     +170.9       +88.5
+in_data, in_cfg, in_valid                   clk       560     +132.6       +25.3
+in_ready, in_error                          clk       560     +173.5       +88.4
 out_data, out_cfg, out_slice, out_last,     link_clk  1,000   +1,246.8     +40.8
 out_valid
 out_ready                                   link_clk  1,000   +1,166.6     +24.0
-scan_in, scan_out                           clk       560     +240.2       +36.2
+scan_in, scan_out                           clk       560     +243.3       +36.3
 ==========================================  ========  ======  ===========  ==========
 
 Budgets and slacks are in ps.
 
 The scan ports work as in the block (see `Scan`_). The derivative has 24,785
 scan flops in 8 chains. Chains 0 to 6 have 3,098 flops each and do not
-invert, and chain 7 has 3,099 flops and inverts. Run r17's checks traced and
-flushed every chain of the routed netlist.
+invert, and chain 7 has 3,099 flops and inverts. Run r22's scan shift check
+traced and flushed every chain of the routed netlist.
 
 Power and IR drop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,11 +498,12 @@ is unchanged, and is built first otherwise. The files, their names and the
 library names are those of the block (see `Hand-off views`_), so a top reads
 one set or the other. As for the ECO, the three SPEF files are extracted with
 the kit update's scaled rules, and so are the parasitics behind each timing
-model. On r19's layout, ``make views-8k120`` compared the
-clock-to-output delay of 142 outputs across SS, TT and FF and found 237,852
-nets in each SPEF file, and the check refused both of its bad inputs.
+model. On r22's layout, ``make views-8k120 JOBS=4`` compared the
+clock-to-output delay of 142 outputs across SS, TT and FF and found 237,936
+nets in each SPEF file, and the check refused both of its bad inputs (a
+model written with the slow corner loaded, and a missing TT SPEF).
 
-In r17, sign-off's DRC ran on 183 of the derivative's 912 windows, with the
+In r22, sign-off's DRC ran on 183 of the derivative's 912 windows, with the
 SRAM taken as its pins. The notes under `Hand-off views`_ on the SRAM layout
 and on DRC and LVS apply to the derivative too.
 
@@ -515,22 +522,25 @@ the model's clock tree delays, with the top's own wire and driver. The trial
 and its verdict are described in the notes Top-level trial of the hand-off
 views.
 
-The views were written by the views step of commit a53f083. Those of
-``leech_dsc`` and ``leech_dsc_eco`` come from release 1.1's routed databases
-(run r15), and apart from the abstract's M5 obstructions every file is
-byte-identical to the views that r15 delivered. Those of ``leech_dsc_8k120``
-come from ``make views-8k120 JOBS=2`` at commit eae31c3 on run r19's final
-layout (layout of commit 98c80f1). ``make top-trial`` gave these results, with ``TRIAL_LEVEL`` and
-``TRIAL_VIEWS`` set to each level and its views. Slacks are the worst of each
-port group, in ps.
+The views of all three levels were written on the build of run r23, release
+2.0 (commit b17c743): ``make views-block JOBS=4`` for ``leech_dsc`` and
+``leech_dsc_eco`` and ``make views-8k120 JOBS=4`` for ``leech_dsc_8k120``,
+each corner in a session of its own. ``make top-trial``, ``make top-channels``
+and ``make top-merged-drc``, with their bad inputs, gave these results with
+the trial's scripts of commit 21e2f02 (unchanged since), with
+``TRIAL_LEVEL``, ``TRIAL_VIEWS`` and ``TRIAL_DEF`` set to each level, its
+views and its routed DEF. Run r22's views gave the same trial figures. Slacks
+are the worst of each port group, in ps.
 
 ================================  ================  ================  ================
 item                              leech_dsc         leech_dsc_eco     leech_dsc_8k120
 ================================  ================  ================  ================
-views                             release 1.1       release 1.1       run r19
+views                             run r23           run r23           run r23
 die of the top (um)               380.16 x 271.62   380.16 x 271.62   457.056 x 319.68
 nets joined, pin to pin           287 of 287        287 of 287        287 of 287
 router's DRC                      0 violations      0 violations      0 violations
+merged DRC, new markers           0 (3 windows,     0 (3 windows,     0 (3 windows,
+                                  5,997 um2)        5,997 um2)        6,619 um2)
 setup at SS, in_* inputs          +48.9             +40.8             +130.4
 setup at SS, in_ready, in_error   +286.0            +273.9            +174.0
 setup at SS, out_ready            +1,042.8          +1,034.8          +1,090.7
@@ -547,20 +557,38 @@ clock arrival at SS (ps)          clk 326.2,        clk 332.3,        clk 376.1,
                                   link_clk 216.8    link_clk 221.5    link_clk 194.1
 clock arrival at FF (ps)          clk 198.5,        clk 202.2,        clk 232.6,
                                   link_clk 120.7    link_clk 123.0    link_clk 107.0
-run time                          1 s               1 s               3 s
+run time                          1 s               1 s               2 s
 ================================  ================  ================  ================
 
 Every item passed at every level. ``make top-trial-bad`` refused both bad
 inputs at each level, an SS model without the pin ``in_data[5]`` and an
-abstract with ``in_cfg`` moved 20 um into the block, in 183, 182 and 138 s.
+abstract with ``in_cfg`` moved 20 um into the block, and ``make
+top-channels-bad`` refused its two bad inputs at each level. The six targets
+of each level, bad inputs included, took 137, 153 and 201 s with 2 threads.
 The arrivals of ``link_clk`` include the top's wire from the north edge, 125
 to 147 um long, where a real floorplan holds the link-layer controller.
 
+The merged design rule check (``make top-merged-drc``) puts the level's GDS
+into the trial's routed top in place of the abstract and runs the kit's deck
+on windows round every place where the top's metal comes within 1 um of the
+block, against the same windows of the block alone; a marker that only the
+merged windows have is a fault of the top's metal. At each level the three
+windows (the west, south and notch edges) held the same markers with and
+without the top's metal (106 at the block and the ECO, 93 at the
+derivative, of rules that the block holds on its own or that the window's
+cut makes), and the bad input, an M5 shape 12 nm beside a top wire, was
+refused at each level with two new ``M5.S.1`` markers. The derivative's 93
+markers are 79 of ``V5.M6.AUX.2``, 10 of ``M4.S.5`` and 4 of ``M5.S.5``, in
+both runs of r23's check. The same windows of r22's derivative held 15
+markers; r22's views were lost with its machine, so the difference in the
+block's own markers between the two builds was not traced. The notes
+Top-level trial of the hand-off views describe the check.
+
 The trial does not check the following:
 
-- The top's wires are checked against the abstract only. The block's GDS is
-  not merged into the top, so no check has seen the top's metal beside the
-  block's real shapes.
+- The top's router sees the abstract only. The merged check covers the
+  windows round the pins; the trial's top has no other wire near the block,
+  since the abstract closes M1 to M7 over the whole L.
 - The supply pins are not connected, and the top has no power grid.
 - The resets, scan shift and the paths between the clocks are not timed,
   because the models carry none of them (see `Resets`_ and `Scan`_).
@@ -587,18 +615,18 @@ leech_dsc_eco      out_data[57]      out_data[48]    207.216 to 207.240,       0
                                                      up to 103.596
 =================  ================  ==============  ========================  ==========
 
-The derivative's final layout of run r19 has no shape of another net inside a
-channel. The layouts of that run with engine 0's rate buffer moved had two
-and none, the first in the channels of ``out_data[60]`` and
+The derivative's final layout of run r22 has no shape of another net inside a
+channel, as r19's had none. Two layouts of r19 with engine 0's rate buffer
+moved had two and none, the first in the channels of ``out_data[60]`` and
 ``out_data[123]``, both at 0.024 um.
 
 Each shape is a wire end with its via on the track next to the pin's track,
 and stands exactly at the minimum spacing from the top's wire, so the scan
 passes at every level. A top wire on that next track inside the channel
 would short to it, and the abstract does not forbid one. In the three trials
-every top wire inside a channel lies on its own pin's track. The joint of the
-top's metal and these shapes is confirmed only by a design rule check of the
-merged GDS, which has not been run.
+every top wire inside a channel lies on its own pin's track, and the merged
+design rule check found no new marker there: the joint of the top's wire and
+the shape at ``out_data[57]`` holds in the block's and the ECO's trial.
 
 Open items
 ----------
@@ -633,9 +661,10 @@ These points stay open for integration:
   (run r14) gained 81 ps on the worst input path (the flow's report) but
   lost 4.6 ps of the block's setup slack and 5.0 ps of its hold slack, and
   took 1,600 more hold buffers, so they were not kept.
-- Views at the top. Each set passed the top-level trial against its abstract
-  (see `Top-level trial`_), but no design rule check has seen the top's metal
-  beside the block's merged GDS, and shapes of other nets stand at M5's
-  minimum spacing inside one channel of the block's and the ECO's abstract.
+- Views at the top. Each set passed the top-level trial and the merged
+  design rule check of its windows (see `Top-level trial`_), but one shape of
+  another net stands at M5's minimum spacing inside a channel of the block's
+  and the ECO's abstract, where a top wire off its pin's track would short to
+  it.
 
 Run r15 left 2 of 30 mutants, one argued unreachable and one proved equivalent.
