@@ -37,10 +37,16 @@ r18     9080a31    clean sign-off      +54.7 sign-off  0            +8.8       0
 r19 A   236911e    GDS, part sign-off  +65.5 so-extr.  0            +14.0      0 (real)    0      39,794
 r19 B   2c4d219    GDS, part sign-off  +29.6 so-extr.  0            +10.3      0 (real)    0      40,035
 r19     98c80f1    sign-off            +38.7 sign-off  0            +13.1      0 (real)    0      39,967
+r20     f4c57cd    sign-off, record    +39.1 sign-off  0            +13.9      0 (real)    0      not read
+r21     de0c480    clean sign-off      +39.1 sign-off  0            +13.9      0 (real)    0      not read
+r22     b17c743    release, cut off    +54.7 sign-off  0            +8.8       0 (real)    0      not read
+r23     b17c743    release 2.0         +54.7 sign-off  0            +8.8       0 (real)    0      not read
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
 "so-extr." is the flow's final report on sign-off's extraction (r19 on).
+Rows r22 and r23 give the block; in both, the ECO read setup +26.8 ps and
+hold +8.3 ps, and the derivative +39.1 ps and +13.9 ps, at sign-off.
 The r03 figures are after extraction at the final report (setup at the slow
 corner, hold at the fast one); its overflow is against the real tracks, and
 its DRC count is the router's.
@@ -94,6 +100,16 @@ its DRC count is the router's.
   the tried move of engine 0's rate buffer (attempts A and B, not kept), the
   scan stitch fix, and the closure sign-off with ``--record``: every check but
   ``electrical`` (one pin 1.7 ps over its slew limit) passed.
+- r20_8k120_signoff.rst: runs r20 and r21, the derivative's layout rebuilt
+  at f4c57cd with the hold stage's slew repair, its whole sign-off with
+  ``--record`` (r20, failed only on the stale pending row) and the sign-off
+  that passed (r21, SIGNOFF PASS, 28 checks).
+- r22_release.rst: run r22, release 2.0's ``make signoff`` of all three
+  levels at b17c743 and the block's and the ECO's release runs; the machine
+  was replaced during the derivative's release run, whose result was lost.
+- r23_release.rst: run r23, release 2.0 built again at b17c743 on the new
+  machine: the three sign-offs, the three release runs, the views and the
+  top-level trials.
 
 Sign-off command, partial runs
 ------------------------------
