@@ -39,6 +39,7 @@ include tests/fifo/fifo.mk
 include tests/reset/reset.mk
 include tests/review/review.mk
 include tests/test_reset/test_reset.mk
+include tests/rate/rate.mk
 
 # cores of the sign-off command's runs; empty lets it choose
 SIGNOFF_CORES ?=
@@ -205,7 +206,7 @@ CI_LANE_function8k = ci-wait-prep signoff-function-8k120
 CI_LANE_layout = ci-wait-prep place equiv-placed early check-floorplan scan-shift scan-shift-bad early-8k120
 CI_LANE_checks = xcheck xcheck-bad reset-formal reset-formal-bad fifo-formal fifo-formal-bad mutant-proofs \
   mutant-proofs-bad test-reset-bench test-reset-bench-bad review-bench review-queue review-queue-bad \
-  ci-wait-prep kit-check kit-check-bad
+  rate-bench rate-bench-bad ci-wait-prep kit-check kit-check-bad
 
 .PHONY: ci ci-prep ci-synth-block ci-synth-8k120 ci-wait-prep $(addprefix ci-lane-,$(CI_LANES))
 ci:

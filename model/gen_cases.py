@@ -490,6 +490,30 @@ def case_review_pps_pair():
     return ENGINES, words
 
 
+# input rate on noise, in slices of one line and of four lines
+
+def noise_frame(rng, width, height, bpc, slice_height):
+    picture = picture_of(rng, width, height, bpc, paint_noise, engines=ENGINES)
+    return frame_words(rng, picture, False, 160, slice_height)
+
+
+def case_rate_narrow():
+    rng = Rng(0xD001)
+    return ENGINES, noise_frame(rng, 96 * ENGINES, 96, 10, 1)
+
+
+def case_rate_wide():
+    rng = Rng(0xD002)
+    words = noise_frame(rng, 7680, 16, 10, 1)
+    words += noise_frame(rng, 7680, 16, 8, 1)
+    return ENGINES, words
+
+
+def case_rate_four_lines():
+    rng = Rng(0xD003)
+    return ENGINES, noise_frame(rng, 3840 * ENGINES, 8, 10, 4)
+
+
 CASES = [
     ("workload", case_workload),
     ("f422_8", case_f422_8),
@@ -505,12 +529,15 @@ CASES = [
     ("chroma_flat", case_chroma_flat),
     ("store_bound", case_store_bound),
     ("ich_palette", case_ich_palette),
+    ("rate_narrow", case_rate_narrow),
+    ("rate_four_lines", case_rate_four_lines),
 ]
 
 REVIEW_CASES = [
     ("review_flat_noisy", case_review_flat_noisy),
     ("review_one_slice", case_review_one_slice),
     ("review_pps_pair", case_review_pps_pair),
+    ("rate_wide", case_rate_wide),
 ]
 
 

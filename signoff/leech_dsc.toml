@@ -99,3 +99,14 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# the input rate with slices of one line, which must reach one group every two cycles with the sink always
+# ready: the testbench with one more run, generated from it by tests/rate/make_rate_bench.py. counted for
+# coverage and mutants, not at a release
+[[extra_bench]]
+top = "leech_dsc_rate_tb"
+files = ["tests/rate/leech_dsc_rate_tb.sv"]
+inc = []
+plusargs = ["+test=rate +cases=tests/cases"]
+defines = []
+timescale = "1ns/1ps"

@@ -136,3 +136,14 @@ inc = []
 plusargs = ["+test=tester_reset +cases=tests/cases/two_engines"]
 defines = ["LEECH_DSC_ENGINES=2"]
 timescale = "1ns/1ps"
+
+# the input rate with slices of one line, which must reach one group a cycle with the sink always ready: the
+# testbench with one more run, generated from it by tests/rate/make_rate_bench.py. counted for coverage and
+# mutants, not at a release
+[[extra_bench]]
+top = "leech_dsc_rate_tb"
+files = ["tests/rate/leech_dsc_rate_tb.sv"]
+inc = []
+plusargs = ["+test=rate +cases=tests/cases/two_engines"]
+defines = ["LEECH_DSC_ENGINES=2"]
+timescale = "1ns/1ps"
