@@ -89,13 +89,15 @@ When in_ready is high
 - during a frame, in a cycle that is not the slot of the engine that the
   next data word goes to, whether the word offered is a data word or a PPS
   word (with two engines the slots alternate, so an always-valid source sees
-  ``in_ready`` high in every cycle; with one engine, every other cycle);
+  ``in_ready`` high in every cycle; with one engine, every other cycle, those
+  of phase 0 as counted in `Slots and in_ready`_, so the first cycle with
+  ``in_ready`` high after a core reset is not a slot);
 - during a frame, while the rate buffer of the engine that the next data word
   goes to lacks room for the groups that it may still have in flight, which
   happens when the link stalls the output;
-- after the eighth word of a PPS, until its checks are done if it is refused,
-  and otherwise until the previous frame has left the engines and the PPS has
-  been forwarded to the output.
+- after the eighth word of a PPS, until its checks are done if it is refused
+  (the edge given in `Errors`_), and otherwise until the previous frame has
+  left the engines and the PPS has been forwarded to the output.
 
 A word that the block drops (see `Errors`_) is still taken.
 
@@ -103,10 +105,11 @@ Errors
 ~~~~~~
 
 ``in_error`` rises in the cycle after the word that causes it is taken. A
-refused PPS raises it once its checks are done, 18 cycles after its first word
-or one cycle after its eighth, whichever is later, while ``in_ready`` is low.
-It stays high until a PPS is accepted (again once the checks are done) or the
-core is reset.
+refused PPS raises it together with ``in_ready``: both are first seen high at
+the 19th ``clk`` edge after the edge that takes its first word, or at the
+second after the edge that takes its eighth, whichever is later. It stays high
+until a PPS is accepted or the core is reset. An accepted PPS clears it at the
+edge that the same rule gives for its own words.
 
 ==============================  ===============================================
 word taken                      outcome
@@ -228,9 +231,12 @@ during the reset            input is taken as usual and coded. The core side
                             empties its side of the link FIFO and drops all
                             output.
 link_rst_n rises            two ``link_clk`` edges later the output stage
-                            leaves reset. The core side goes on dropping
-                            output until a PPS is accepted after the link
-                            reset has ended; that PPS and its frame are sent.
+                            leaves reset. The core side sees the end of the
+                            link reset two or three ``clk`` edges after
+                            ``link_rst_n`` rises, and drops all output until
+                            it begins to forward a PPS after that. That PPS
+                            and its frame are sent, and a PPS forwarded
+                            earlier is dropped with its frame.
 ==========================  ==================================================
 
 Both resets
@@ -267,7 +273,8 @@ Two resets first seen at coinciding edges count as core reset first. A
 further reset of either domain before the restart begins another round, which
 the table does not bound. After a core reset, a word written before it can
 still be read at the first three ``link_clk`` edges after the edge at which
-the FIFO sees the reset, and never later. After a link reset it is never read.
+the FIFO sees the reset (the second ``clk`` edge after ``rst_n`` falls), and
+never later. After a link reset it is never read.
 
 Two-engine build
 ----------------
@@ -352,7 +359,9 @@ slot of the engine that waits for the word. The first data word of a frame goes
 to engine 0 and is taken in its first slot after the PPS has been forwarded.
 
 An engine has room while no region of its rate buffer holds more than 52
-words and its request queue holds no more than 214 entries. Only the engine
+words and its request queue, which holds an entry for each mux word request
+and one for each slice end until the rate buffer's reads reach it, holds no
+more than 214 entries. Only the engine
 that the next data word goes to is consulted. ``in_ready`` can be high for a
 left-column word while the right engine lacks room, and it then stays low for
 the right-column word that follows until the right engine has room.
@@ -439,5 +448,7 @@ Integration notes
   ``out_last``; the block does not count chunk_size.
 - Both clocks must run for a reset to take effect on both sides of the link
   FIFO, since each side learns of the other's reset through a synchronizer.
+- ``link_clk`` may stop while both resets are high; the output then waits as it
+  does for a sink that holds ``out_ready`` low.
 - In scan shift both clocks run at 10 ns, ``scan_en`` is high and
   ``test_mode`` bypasses the reset synchronizers.

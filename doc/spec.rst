@@ -126,7 +126,7 @@ bits       field                accepted values
                                 in sixteenths)
 31:26      reserved             ignored
 47:32      pic_width            NUM_ENGINES x slice_width
-63:48      pic_height           a multiple of slice_height
+63:48      pic_height           a multiple of slice_height, not 0
 79:64      slice_width          a multiple of 6, from 96 to
                                 3,840 x 2 / NUM_ENGINES
 95:80      slice_height         1 or more, even in 4:2:0
@@ -233,7 +233,8 @@ front: the new entries 0, 1, 2 are pixels 2, 1, 0, the old entries 0 to 28
 become 3 to 31, and count becomes min(32, count + 3). After a group in ICH
 mode, the distinct indices used, in increasing order, move to the front in
 that order, and the other entries follow in their old order; count is
-unchanged. The history is emptied at the start of each slice.
+unchanged. A group in ICH mode reconstructs each pixel as its best entry. The
+history is emptied at the start of each slice.
 
 Mode decision
 ~~~~~~~~~~~~~
@@ -242,8 +243,8 @@ Mode decision
    the predicted size p\ :sub:`c` (below), the unit is sent with size
    u\ :sub:`c` = max(s\ :sub:`c`, p\ :sub:`c`) and a prefix of
    u\ :sub:`c` - p\ :sub:`c` ones, followed by a zero when u\ :sub:`c` <
-   bpc + 1. The P-mode unit length is the prefix plus 3 u\ :sub:`c`, plus 1
-   for unit 0.
+   bpc + 1. The P-mode unit length is the prefix, its zero included, plus
+   3 u\ :sub:`c`, plus 1 for unit 0.
 2. The MPP unit length is 3 (bpc - q), plus 2 for unit 0.
 3. MPP is chosen over P-mode when any P-mode unit is longer than the MPP unit
    of its component.
@@ -285,9 +286,10 @@ T = 6 x bits_per_pixel (sixteenths of a bit a group), after each group::
 
     F = min(2^20 - 1, max(0, F + 16 B - T))
 
-Groups 0 and 1 of a slice are coded with q = qf(0); group g >= 2 with
-q = qf(F after group g-2). So the size of group g sets the quantizer of group
-g+2. With L = log2(rc_model_size)::
+Counting the groups of the slice in coding order, line after line, the first
+two are coded with q = qf(0) and each later group with q = qf(F after the
+group coded two before it). So the size of a group sets the quantizer of the
+group after next. With L = log2(rc_model_size)::
 
     qf(F) = min(bpc - 1, QT[min(15, F >> L)] + bpc - 8)
     QT    = 0 0 1 1 2 2 3 3 4 4 5 5 6 6 7 7
@@ -412,8 +414,10 @@ after the reset.
 
 A link reset clears the output stage and sets ``out_valid`` low at once. The
 core side sees it through a synchronizer, empties its side of the link FIFO,
-and drops all output from then on until a PPS is accepted after the link
-reset has ended. Input is taken as usual meanwhile.
+and drops all output. It sees the end of the reset two or three ``clk`` edges
+after ``link_rst_n`` rises, and drops output until it begins to forward a PPS
+after that. That PPS and its frame are sent, and a PPS forwarded earlier is
+dropped with its frame. Input is taken as usual meanwhile.
 
 Neither side clears its FIFO pointer while the other may still compare
 against it. A side that sees its peer in reset stops transfers, clears its
@@ -460,7 +464,7 @@ meanwhile gain at most the units of those groups and of the groups in flight
 (at most 26 bits each), so (89 + 10) x 26 / 64 + 2 = 43 words. ``in_ready``
 falls for the next group when a region of the engine that takes it holds more
 than 52 words, or when that engine's request queue holds more than 214 of its
-256 entries. This leaves room for the groups in flight, so a stalled link
+256 entries (a slice end takes an entry, as a request does). This leaves room for the groups in flight, so a stalled link
 fills the regions without loss and without deadlock.
 
 Units
