@@ -300,3 +300,63 @@ locked testbench run also passes at two engines (``make bench-two``).
        test-reset-bench``). It passes on the RTL and fails on the mutant
        (``make test-reset-bench-bad``). Sign-off counts it as an extra
        bench of the derivative.
+
+Findings on the buffer model's output limit
+-------------------------------------------
+
+The buffer model was changed to hold each slice within what the rate buffer
+and the output carry (specification, Rate control). The change was reviewed
+against the requirements and the specification, with the reference model run
+on random and chosen pictures (about 2,400 pictures and 1.5 million groups)
+and the RTL on about 80 workloads with the sink always ready. The first row is
+the fault that led to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - serious
+     - 4:2:2, 10 bits, 10.0 bits a pixel, slices of 96 x 1, noise. Every
+       slice started with an empty model and coded at the least q, 98 bits
+       a group, above the macro's 64 bits a group, so ``in_ready`` fell in a
+       third of the slots and the input ran at 1,921 source pixels a
+       kilocycle with the sink always ready. Slices of 3,840 x 1 ended
+       about 4,000 bits over their budget (5,775 with two engines).
+     - The excess E steps q up for each 64 bits spent above 60 bits a
+       group, and the balance Z forces q = bpc - 1 when the rest of the
+       slice would not fit in 60 bits a group with its padding.
+     - ``test=rate`` of the input-rate testbench at one and two engines
+       (``tests/rate/README.rst``): 3,000 and 6,000 on every frame.
+   * - B2
+     - moderate
+     - With Cb flat at mid-grey and noise in the other components, Cb
+       requests a word about every 64 groups, and reads wait in request
+       order until it is complete, up to 89 groups. The other regions fill
+       meanwhile (28 words in one region, about 80 in the engine), which the
+       first form of the free-output bound, 43 words an engine, did not
+       allow for.
+     - No RTL change. The bound is stated per region, from the request wait
+       and the model's excess. Each alone stays below 52 words, but their
+       sum does not, so the free-output bound rests on runs.
+     - ``rate_sparse`` in ``test=rate``, at one and two engines. An open
+       item in the README.
+   * - B3
+     - minor
+     - The slope bit 9 mutant of ``quant_recon`` was classed as equivalent
+       because q never reached 9 with 10 bits. The balance rule now reaches
+       q = bpc - 1 (18 groups of ``store_bound``).
+     - The mutant's class is given again from the new sign-off (testbench
+       description, Mutants).
+     - Sign-off's mutant check.
+   * - B4
+     - low
+     - For slices of 96 x 1 in 4:2:2 the balance rule allows at most 544
+       bits, 5.67 bits a source pixel, below the least bits_per_pixel.
+     - Stated in the specification (Rate control).
+     - None needed.

@@ -94,7 +94,7 @@ When in_ready is high
   ``in_ready`` high after a core reset is not a slot);
 - during a frame, while the rate buffer of the engine that the next data word
   goes to lacks room for the groups that it may still have in flight, which
-  happens when the link stalls the output;
+  happens only when the sink stalls the output;
 - after the eighth word of a PPS, until its checks are done if it is refused
   (the edge given in `Errors`_), and otherwise until the previous frame has
   left the engines and the PPS has been forwarded to the output.
@@ -154,11 +154,11 @@ The released block (level ``leech_dsc``) has one engine and takes one group
 every two ``clk`` cycles from an always-valid source, 3 source pixels a cycle
 (2.4 Gpixel/s at 800 MHz, enough for 8K at 60 frames a second). The 8K120
 derivative has two engines and takes one group a cycle, 6 source pixels a
-cycle (see `Two-engine build`_). At 10 bits a pixel the coded data average at
-most 24 Gbit/s with one engine and 48 Gbit/s with two, against 51.2 Gbit/s
-that the output can carry.
-Bursts above the output rate are held in the rate buffers, and a sink that
-stalls long enough makes ``in_ready`` fall without loss.
+cycle (see `Two-engine build`_). The buffer model holds every slice to at
+most 10 bits a source pixel, padding included, so the coded data stay within
+24 Gbit/s with one engine and 48 Gbit/s with two, against 51.2 Gbit/s that the
+output can carry, and the input keeps this rate while the sink takes every
+word. A sink that stalls long enough makes ``in_ready`` fall without loss.
 
 Where requests meet
 -------------------
@@ -171,7 +171,9 @@ write                          short queue, the read goes first, and the
                                fetch runs far enough ahead that no group
                                waits
 rate buffer macro, write and   writes go first; reads take the other cycles
-read                           and are enough for the output rate
+read                           and are enough for the output rate, because
+                               the buffer model holds each slice to at most
+                               60 bits a group
 rate buffer region full        ``in_ready`` falls before any region can
                                overflow; the region drains as the output
                                takes its words
@@ -435,11 +437,11 @@ Gpixel/s at 800 MHz            2.4          4.8
 =============================  ===========  ===========
 
 The figures hold over the data words of a frame, from an always-valid source
-while both rate buffers have room. The PPS, its checks and the wait for the
-previous frame come on top of them, between frames. 4.8 Gpixel/s is enough
-for the 3.98 Gpixel/s of active pixels in 8K at 120 frames a second, and the
-coded data at 10 bits a pixel (48 Gbit/s) stay below the 51.2 Gbit/s that the
-output carries.
+and a sink that takes every word. The PPS, its
+checks and the wait for the previous frame come on top of them, between
+frames. 4.8 Gpixel/s is enough for the 3.98 Gpixel/s of active pixels in 8K
+at 120 frames a second, and the coded data, at most 10 bits a source pixel
+(48 Gbit/s), stay below the 51.2 Gbit/s that the output carries.
 
 Integration notes
 -----------------

@@ -280,19 +280,61 @@ unit, maxSeSize, is 26.
 Rate control
 ~~~~~~~~~~~~
 
-The buffer model of a slice keeps its fullness F in sixteenths of a bit,
-starting at 0. With B\ :sub:`g` the bits of group g and the target
-T = 6 x bits_per_pixel (sixteenths of a bit a group), after each group::
+The buffer model of a slice holds three values, each 0 at the start of the
+slice. The fullness F, in sixteenths of a bit, follows the target
+T = 6 x bits_per_pixel (sixteenths of a bit a group). The excess E and the
+balance Z, in bits, follow the output limit of 60 bits a group (10 bits a
+source pixel). With B the bits of a group, after each group::
 
     F = min(2^20 - 1, max(0, F + 16 B - T))
+    E = max(0, E + B - 60)
+    Z = max(-1024, Z + B - 60)
 
 Counting the groups of the slice in coding order, line after line, the first
-two are coded with q = qf(0) and each later group with q = qf(F after the
-group coded two before it). So the size of a group sets the quantizer of the
-group after next. With L = log2(rc_model_size)::
+two are coded with q = qf(0) and each later group with the q that the model
+gives after the group coded two before it. So the size of a group sets the
+quantizer of the group after next. With L = log2(rc_model_size) and n the
+number of groups of the slice that follow the group just coded::
 
+    q     = bpc - 1                                  when Z > 43 n - 226 - 88 N
+    q     = max(qf(F), bpc - 8 + min(7, E >> 6))     otherwise
     qf(F) = min(bpc - 1, QT[min(15, F >> L)] + bpc - 8)
     QT    = 0 0 1 1 2 2 3 3 4 4 5 5 6 6 7 7
+
+F sets the rate that bits_per_pixel asks for, over many groups. E and Z hold
+every slice, whatever its content, within what the rate buffer and the output
+can carry (see `Rate buffer`_ and `Throughput`_):
+
+- A group has at most 98 bits, the MPP group at the least q in 4:2:2, because
+  P-mode is chosen only when no unit is longer than the MPP unit and an ICH
+  group has 17 bits. At q = bpc - 1 a group has at most 17 bits.
+- E raises q by one step for each 64 bits that the slice has spent above 60
+  bits a group. From E >= 448 every group is coded at q = bpc - 1 and lowers E
+  by at least 43, and a value below 448 is followed by at most two groups of
+  98 bits, so E never exceeds 447 + 2 x 38 = 523.
+- A substream's funnel holds at most 89 bits after each group, and the last
+  unit of a slice always fits in what the funnel holds. A substream with C\
+  :sub:`c` bits therefore takes at most (C\ :sub:`c` + 88) / 64 mux words,
+  and a slice of G\ :sub:`s` groups with C bits takes at most
+  (C + 88 N) / 64 + 1 mux words with its pad word. That is at most 60 G\
+  :sub:`s` / 64 when C + 88 N <= 60 G\ :sub:`s` - 64.
+- The Z rule keeps that sum. It holds at the start for the first two groups,
+  since 2 x 98 + 17 (G\ :sub:`s` - 2) + 88 N + 64 <= 60 G\ :sub:`s` for every
+  slice that a PPS may carry (G\ :sub:`s` >= 16 in 4:2:2 and >= 32 in 4:2:0).
+  After each group, the group after next keeps its q only if the slice still
+  holds the sum with both groups in flight at 98 bits and every later group
+  at 17, so it holds at the end.
+- Since Z <= E <= 523 < 43 x 26 - 578, the rule never applies while 26 or
+  more groups follow, and the RTL counts n up to 31.
+
+A slice therefore sends at most 60 bits a group, 10 bits a source pixel,
+padding included. Its bits exceed 60 a group over any run of groups by at
+most E, 523 bits, and its total stays 64 + 88 N bits under 60 a group.
+
+For short slices this limit lies below bits_per_pixel: a slice of 96 x 1 in
+4:2:2 has at most 60 x 16 - 64 - 352 = 544 bits, 5.67 bits a source pixel, and
+one of 96 x 2 in 4:2:0 at most 8.29 bits a source pixel, whatever the PPS asks
+for.
 
 Substreams and mux words
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,14 +400,18 @@ with two engines and an always-valid source the block takes one group a
 cycle (6 source pixels a cycle, 4.8 Gpixel/s). With one engine it takes one
 group every two cycles.
 
-The output carries 128 bits a link cycle (51.2 Gbit/s). Two engines at 10 bits
-a source pixel make 48 Gbit/s on average, which is the origin of the upper
-bit rate limit.
+The output carries 128 bits a link cycle (51.2 Gbit/s), one mux word a
+``clk`` cycle. The buffer model holds each slice to at most 60 bits a group,
+10 bits a source pixel with its padding (`Rate control`_), so two engines send
+at most 48 Gbit/s, and their bursts stay within what the rate buffers hold
+(`Rate buffer`_, which also says what of this rests on runs). ``in_ready``
+therefore keeps one group every two cycles in each engine while the sink takes
+every word. The upper limit of bits_per_pixel is this output limit.
 
 Back-pressure acts only at the input. ``in_ready`` falls for a data word when
 its engine's rate buffer lacks room for the groups it may still have in
-flight, while a new PPS waits for the previous frame to leave the engines,
-and during reset.
+flight, which happens only when the sink stalls the output, while a new PPS
+waits for the previous frame to leave the engines, and during reset.
 
 Clocks and resets
 -----------------
@@ -466,6 +512,22 @@ falls for the next group when a region of the engine that takes it holds more
 than 52 words, or when that engine's request queue holds more than 214 of its
 256 entries (a slice end takes an entry, as a request does). This leaves room for the groups in flight, so a stalled link
 fills the regions without loss and without deadlock.
+
+With the output free, two effects fill a region. Reads follow request order,
+and a request can wait up to 89 groups for its word, as when the link stalls,
+so the other regions gain up to 43 words behind it. A substream that stays
+almost empty (Cb flat at mid-grey beside noise in the other components) waits
+so for each of its words. Besides, the macro has two cycles for each group of
+its engine, and a group whose bits complete w words leaves 2 - w cycles for
+reads, so words pile up while a slice codes above 64 bits a group. The buffer
+model allows that only by E, at most 523 bits over any run of groups, and
+each slice ends at least 64 + 88 N bits under 64 a group, so this adds at most
+2 x 2 x 523 / 64 = 33 words to an engine across slice boundaries. Each effect
+alone stays below the 52 words at which ``in_ready`` falls. Their worst cases
+together do not, and whether one content can reach both at once is not
+derived. The highest region seen with the sink always ready is 28 words, in the
+case with Cb flat, and ``in_ready`` has not fallen in any run with the sink
+always ready.
 
 Units
 -----
@@ -609,8 +671,9 @@ line of up to 3,840 pixels, with its own five line-buffer banks and its own
 rate buffer, so the derivative has 12 macros. Input words alternate between the
 engines, the shared rate control serves each engine's slice with its own
 state, and the output muxer interleaves the two slices' words (see the
-interface description, Two-engine build). The coded rate stays at most 10 bits
-a source pixel, 48 Gbit/s from both engines against 51.2 Gbit/s on the output.
+interface description, Two-engine build). The buffer model holds the coded
+rate of each slice to at most 10 bits a source pixel, padding included, so both
+engines send at most 48 Gbit/s against 51.2 Gbit/s on the output.
 
 The derivative is a configuration of the one RTL, not a copy of it:
 

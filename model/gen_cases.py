@@ -509,6 +509,19 @@ def case_rate_wide():
     return ENGINES, words
 
 
+def case_rate_sparse():
+    # cb flat at mid-grey, so that its substream asks for a word only every 64 groups and the
+    # requests behind each such word wait until it is complete
+    rng = Rng(0xD004)
+    picture = Picture(3840 * ENGINES, 4, 10)
+    middle = 512
+    for y in range(picture.height):
+        for i in range(picture.width // 2):
+            picture.put(i, y, middle - 60 + rng.below(121), middle - 60 + rng.below(121), middle,
+                        middle - 60 + rng.below(121))
+    return ENGINES, frame_words(rng, picture, False, 160, 1)
+
+
 def case_rate_four_lines():
     rng = Rng(0xD003)
     return ENGINES, noise_frame(rng, 3840 * ENGINES, 8, 10, 4)
@@ -530,6 +543,7 @@ CASES = [
     ("store_bound", case_store_bound),
     ("ich_palette", case_ich_palette),
     ("rate_narrow", case_rate_narrow),
+    ("rate_sparse", case_rate_sparse),
     ("rate_four_lines", case_rate_four_lines),
 ]
 

@@ -5,6 +5,10 @@ MAX_UNIT = 26
 HISTORY_SIZE = 32
 FULLNESS_MAX = (1 << 20) - 1
 QUANT_TABLE = (0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7)
+
+# output limit of an engine, in bits a group, and the floor of the slice balance
+GROUP_LIMIT = 60
+BALANCE_FLOOR = -1024
 WORD_MASK = (1 << 64) - 1
 
 MODE_P, MODE_ICH, MODE_MPP = 0, 1, 2
@@ -202,12 +206,15 @@ def update_history(history, mode, recon, indices):
 
 
 class SliceState:
-    def __init__(self, pps):
+    def __init__(self, pps, total):
         self.pps = pps
+        self.total = total
         self.lines = []
         self.history = []
         self.pred_size = [0, 0, 0, 0]
         self.fullness = 0
+        self.excess = 0
+        self.balance = 0
         start_q = quant_level(0, pps.bpc, pps.rc_shift)
         self.q_slots = [start_q, start_q]
         self.index = 0
@@ -226,6 +233,14 @@ class SliceState:
     def quant(self):
         return self.q_slots[self.index % 2]
 
+    def next_quant(self):
+        pps = self.pps
+        left = min(31, self.total - 1 - self.index)
+        if self.balance > 43 * left - 226 - 88 * pps.ncomp:
+            return pps.bpc - 1
+        return max(quant_level(self.fullness, pps.bpc, pps.rc_shift),
+                   pps.bpc - 8 + min(7, self.excess >> 6))
+
     def commit(self, mode, recon, indices, sizes, bits):
         pps = self.pps
         self.history = update_history(self.history, mode, recon, indices)
@@ -235,7 +250,9 @@ class SliceState:
         # buffer model sets q of the group after next
         fullness = self.fullness + 16 * bits - pps.target
         self.fullness = min(FULLNESS_MAX, max(0, fullness))
-        self.q_slots[self.index % 2] = quant_level(self.fullness, pps.bpc, pps.rc_shift)
+        self.excess = max(0, self.excess + bits - GROUP_LIMIT)
+        self.balance = max(BALANCE_FLOOR, self.balance + bits - GROUP_LIMIT)
+        self.q_slots[self.index % 2] = self.next_quant()
         self.index += 1
         self.lines[-1].extend(recon)
 
@@ -361,13 +378,13 @@ class BitWriter:
 
 def encode_slice(pps, rows):
     ncomp = pps.ncomp
-    encoder = SliceEncoder(pps)
+    total = len(rows) * pps.groups
+    encoder = SliceEncoder(pps, total)
     writers = [BitWriter() for _ in range(ncomp)]
     level = [64] * ncomp
     requests = [(c, -1) for c in range(ncomp)]
     requested = [1] * ncomp
     records = []
-    total = len(rows) * pps.groups
     n = 0
     for y, row in enumerate(rows):
         encoder.start_line()
@@ -409,6 +426,8 @@ def encode_slice(pps, rows):
         words.append(writers[c].words[j] if j < len(writers[c].words) else 0)
     if len(words) % 2:
         words.append(0)
+    if 64 * len(words) > GROUP_LIMIT * total:
+        raise StreamError("slice of %d groups takes %d mux words" % (total, len(words)))
 
     result = SimpleNamespace()
     result.words = words
@@ -576,13 +595,13 @@ def decode_slice(pps, source):
     bpc = pps.bpc
     ncomp = pps.ncomp
     top = (1 << bpc) - 1
-    state = SliceState(pps)
+    total = pps.slice_height * pps.groups
+    state = SliceState(pps, total)
     start = source.position
     funnels = [Funnel() for _ in range(ncomp)]
     for funnel in funnels:
         funnel.fill(source.next())
 
-    total = pps.slice_height * pps.groups
     syntax = []
     n = 0
     for y in range(pps.slice_height):

@@ -90,6 +90,7 @@ module leech_dsc #(
   wire [NUM_ENGINES-1:0]   rc_bits_valid;
   wire [8*NUM_ENGINES-1:0] rc_bits;
   wire [NUM_ENGINES-1:0]   rc_first;
+  wire [5*NUM_ENGINES-1:0] rc_left;
   wire [NUM_ENGINES-1:0]   rc_q_valid;
   wire [4*NUM_ENGINES-1:0] rc_q;
 
@@ -174,6 +175,7 @@ module leech_dsc #(
         .rc_bits_valid    (rc_bits_valid[e]),
         .rc_bits          (rc_bits[8*e +: 8]),
         .rc_first         (rc_first[e]),
+        .rc_left          (rc_left[5*e +: 5]),
         .rc_q_valid       (rc_q_valid[e]),
         .rc_q             (rc_q[4*e +: 4]),
         .mw_valid         (mw_valid[e]),
@@ -188,11 +190,13 @@ module leech_dsc #(
     .clk        (clk),
     .rst_n      (rst_core_n),
     .cfg_bpc10  (cfg_bpc10),
+    .cfg_fmt420 (cfg_fmt420),
     .cfg_bpp16  (cfg_bpp16),
     .cfg_rc_l13 (cfg_rc_l13),
     .bits_valid (rc_bits_valid),
     .bits       (rc_bits),
     .first      (rc_first),
+    .left       (rc_left),
     .q_valid    (rc_q_valid),
     .q          (rc_q)
   );

@@ -22,6 +22,7 @@ module slice_engine #(
   output         rc_bits_valid,
   output [7:0]   rc_bits,
   output         rc_first,
+  output reg [4:0] rc_left,
   input          rc_q_valid,
   input  [3:0]   rc_q,
 
@@ -42,6 +43,13 @@ module slice_engine #(
   wire line_end = group == cfg_groups - 11'd1;
   wire slice_end = line == cfg_slice_height - 16'd1;
   wire pic_end = pic_line == cfg_pic_height - 16'd1;
+
+  // groups of the slice after the arriving one, counted up to 31
+  wire        next_to_end = line == cfg_slice_height - 16'd2;
+  wire [10:0] line_left = cfg_groups - 11'd1 - group;
+  wire [11:0] two_lines_left = {1'b0, line_left} + {1'b0, cfg_groups};
+  wire [4:0]  slice_left = slice_end ? ((line_left > 11'd31) ? 5'd31 : line_left[4:0]) :
+                           (next_to_end & (two_lines_left < 12'd31)) ? two_lines_left[4:0] : 5'd31;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -75,9 +83,10 @@ module slice_engine #(
   end
 
   // group flags, held two cycles at each step
-  localparam FLAGS = 9;
+  localparam FLAGS = 14;
 
   wire [FLAGS-1:0] flags_in = {
+    slice_left,
     (line == 16'd0) & (group < 11'd2),
     parity,
     line_end & slice_end,
@@ -124,6 +133,7 @@ module slice_engine #(
   wire d_slice_first = flags_d[5];
   wire d_slice_last = flags_d[6];
   wire d_parity = flags_d[7];
+  wire [4:0] d_slice_left = flags_d[13:9];
 
   // original pixels, pixel k as {Cr, Cb or C, Y2k+1, Y2k}
   wire [9:0]   sample_mask = cfg_bpc10 ? 10'h3ff : 10'h0ff;
@@ -386,6 +396,10 @@ module slice_engine #(
 
   assign rc_bits_valid = rec_valid;
   assign rc_first = rec_first;
+
+  always @(posedge clk)
+    if (stage[7])
+      rc_left <= d_slice_left;
 
   // reconstruction back into the line buffer
   assign line_write = rec_valid;

@@ -1303,6 +1303,8 @@ module leech_dsc_rate_tb;
       load_case("rate_narrow");
       if (!failed && engines == 2)
         load_case("rate_wide");
+      if (!failed)
+        load_case("rate_sparse");
       load_case("rate_four_lines");
     end
     wait_done();

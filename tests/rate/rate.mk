@@ -11,11 +11,10 @@ RATE_RTL = $(sort $(wildcard rtl/*.v))
 RATE_REASON = source pixels per 1000 cycles, below
 RATE_SLOW_READY ?= 30
 
-# the edit that makes the bad RTL copy, as options of make_bad_rtl.py (--old 'TEXT' --new 'TEXT'). while it is
-# empty the copy is rtl/ unchanged. an edit that changes the coded words is refused by the scoreboard before
-# the rate is judged, and then needs RATE_BAD_REASON=coded word mismatch
-RATE_BAD_EDIT ?=
-RATE_BAD_REASON ?= $(RATE_REASON)
+# the bad RTL copy: the quantizer from the fullness alone, without the output limit. it changes the coded
+# words, so the scoreboard refuses it before the rate is judged. an empty edit copies rtl/ unchanged
+RATE_BAD_EDIT ?= --old 'wire [2:0] level = spent ? 3'\''d7 : level_max;' --new 'wire [2:0] level = level_model;'
+RATE_BAD_REASON ?= coded word mismatch
 
 rate_plusargs_1 = +cases=tests/cases
 rate_plusargs_2 = -DLEECH_DSC_ENGINES=2 +cases=tests/cases/two_engines

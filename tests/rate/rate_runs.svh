@@ -36,6 +36,8 @@
       load_case("rate_narrow");
       if (!failed && engines == 2)
         load_case("rate_wide");
+      if (!failed)
+        load_case("rate_sparse");
       load_case("rate_four_lines");
     end
     wait_done();
