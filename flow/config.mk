@@ -91,9 +91,9 @@ export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) -sink_clus
 
 # repairs after the tree and at global route. setup read 8 to 50 ps better after extraction than at
 # global route, where the repair aims at 0 only. hold at the worst ends fell 4 to 11 ps on the way.
-# setup lost 15 to 40 ps from the tree to the final report (r10, r12), mostly to hold buffers that global
-# route puts on the colour history's longest paths, so the repair after the tree aims at 40 ps
-export REPAIR_SETUP_MARGIN = 40
+# setup lost 15 to 53 ps from the tree to global route (r10, r12, r24), mostly to hold buffers that global
+# route puts on the colour history's longest paths, so the repair after the tree aims at 60 ps
+export REPAIR_SETUP_MARGIN = 60
 export REPAIR_HOLD_MARGIN = 10
 export REPAIR_SKIP_VT_SWAP = 1
 # a margin of 35 ps here (r08) ended global route at +18.3 ps and the final report at +24.8, against +26.7

@@ -19,3 +19,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hold_eco.tcl
 export SIGNOFF_HOLD_MARGIN = 10
 export SIGNOFF_HOLD_SETUP_MARGIN = 20
 export SIGNOFF_HOLD_DRV_MARGIN = 20
+
+# the repair after the tree aims at 40 ps, as in the layouts that signed the derivative off: it keeps no
+# margin for a kit update, which it is built on
+export REPAIR_SETUP_MARGIN = 40
