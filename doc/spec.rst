@@ -618,41 +618,47 @@ and M9 carry the power mesh, whose M9 straps are the block's supply pins.
 Size
 ----
 
-The first synthesis (run r01) counted each unit. One engine is about 84,000
-cells, of which the color history is about 49,600: its 114 error units take
-about 226 cells each, and the least search that keeps the exact tie order over
-an update takes most of the rest. The block is 97,227 cells with one engine
-and 183,738 with two, so ``NUM_ENGINES`` is 1, the value nearest 54,000. One
-engine takes a group every two cycles, 2.4 Gpixel/s, which is enough for 8K60
-and not for 8K120. The throughput goal follows from the engine count: 3,000
-source pixels a kilocycle less 1% for line and frame overhead, at least 2,970.
+The requirements estimate 24,000 cells an engine, 16,000 of them in the color
+history and its match, and 6,000 shared. The planned size is therefore 30,000
+cells with one engine and 54,000 with two, and sign-off allows 1.5 times that
+(45,000 and 81,000). The design misses both. Synthesis gives 94,969 cells with
+one engine and 180,723 with two, so no level meets its size.
 
-The planned size of 108,000 cells is twice the first estimate of 54,000,
-because synthesis settings alone move a cell count by about half. The engine
-count is the one whose count comes nearest the estimate, and the size was
-corrected by that choice, not by padding or cutting logic. The frozen
-one-engine netlist has 95,348 cells, under the planned size.
+The color history sets the size. It matches each of the three pixels of a
+group against all 32 entries and, a cycle early, against both candidate
+reconstructions of the previous group, which takes 114 error units of about
+226 cells each, and its least search keeps the exact tie order over an update.
+That is about 49,000 cells an engine, three times the estimate for the history
+and match. The rest of an engine takes about 36,000 cells, against 8,000, and
+the shared units about 10,000, against 6,000. ``NUM_ENGINES`` is 1 in the
+released block, the value nearest the planned size. One engine takes a group
+every two cycles, 2.4 Gpixel/s, which is enough for 8K60 and not for 8K120.
+The throughput goal follows from the engine count: 3,000 source pixels a
+kilocycle less 1% for line and frame overhead, at least 2,970.
 
-============================  ==========
-unit                          cells
-============================  ==========
-color history                 49,608
-rate buffer                   8,498
-quantizer and reconstruction  6,809
-prediction                    6,698
-link FIFO                     5,207
-entropy coder                 4,771
-mode decision                 3,740
-input formatter               3,658
-line buffer                   2,249
-engine glue                   1,743
-output muxer                  1,334
-output stage                  1,411
-PPS decode                    736
-rate control                  185
-top and synchronizers         580
-total                         97,227
-============================  ==========
+==============================  ==========  ===========
+unit                            one engine  two engines
+==============================  ==========  ===========
+color history                   48,690      98,564
+rate buffer                     8,588       17,092
+quantizer and reconstruction    7,256       14,462
+prediction                      6,954       13,970
+entropy coder                   4,716       9,626
+mode decision                   4,042       8,064
+engine glue                     2,046       4,220
+line buffer                     2,259       3,870
+input formatter                 3,713       3,753
+link FIFO                       2,560       2,568
+output muxer                    1,213       1,374
+output stage                    1,272       1,323
+PPS decode                      761         752
+rate control                    361         679
+top and synchronizers           538         406
+total                           94,969      180,723
+==============================  ==========  ===========
+
+The two-engine counts are synthesized with the kit update's bans (see
+`Two-engine derivative`_).
 
 At RTL freeze (run r05) synthesis gives 95,359 cells, of which 14,326 are
 registers. 86.1% of the flip-flops are behind clock gates, against the plan's
@@ -699,29 +705,7 @@ kit                   ASAP7 with the kit update from synthesis on: its bans
                       rules at every sign-off corner
 ====================  =========================================================
 
-The first synthesis of the derivative (run r16) gives 183,032 cells, of which
-24,789 are registers and 2.6% are SLVT, against a limit of 368,000:
-
-============================  ===========  ==========
-unit                          each engine  total
-============================  ===========  ==========
-color history                 50,474       100,948
-rate buffer                   8,795        17,590
-quantizer and reconstruction  7,262        14,524
-prediction                    6,941        13,882
-entropy coder                 4,753        9,506
-mode decision                 4,040        8,080
-engine glue                   2,080        4,160
-line buffer                   1,914        3,828
-input formatter                            3,812
-link FIFO                                  2,564
-output muxer                               1,375
-output stage                               1,320
-PPS decode                                 749
-rate control                               288
-top and synchronizers                      406
-total                                      183,032
-============================  ===========  ==========
+The derivative's size is given in `Size`_.
 
 The outline follows the rule of `Floorplan`_ from this netlist and was frozen
 with it (``flow/config_8k120.mk``):

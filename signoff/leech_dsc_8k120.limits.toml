@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 368000
+cells = 54000
 
 [limits]
 ir_drop_pct = 3

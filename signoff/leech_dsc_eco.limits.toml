@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 108000
+cells = 30000
 
 [limits]
 ir_drop_pct = 3
