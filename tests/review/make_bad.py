@@ -16,7 +16,7 @@ MUTANTS = {
     "pps_early": ("in_format.v", "(mode == PEND) & (&engine_idle) & mux_idle;", "(mode == PEND) & mux_idle;"),
     "pps_mux": ("in_format.v", "(mode == PEND) & (&engine_idle) & mux_idle;", "(mode == PEND) & (&engine_idle);"),
     "slow_drain": ("rate_buffer.v", "wire        writing = (write_count != 3'd0);",
-                   "wire        writing = (write_count != 3'd0) & !step_valid;"),
+                   "wire        writing = (write_count != 3'd0) & !step_valid & !len_valid;"),
 }
 
 
