@@ -160,8 +160,8 @@ picture-floorplan: layout
 .PHONY: picture-readme
 picture-readme:
 	python3 scripts/readme_picture.py doc/images/readme_floorplans.png 800 \
-	  doc/images/floorplan.png 293.76x185.22 "leech_dsc, run r22 (b17c743)" \
-	  doc/images/floorplan_8k120.png 370.656x233.28 "leech_dsc_8k120, run r22 (b17c743)"
+	  doc/images/floorplan.png 293.76x185.22 "leech_dsc, run r24 (71ba6a2)" \
+	  doc/images/floorplan_8k120.png 370.656x233.28 "leech_dsc_8k120, run r24 (71ba6a2)"
 
 early: place
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(LEVEL_BUILD)/signoff/early

@@ -4,9 +4,9 @@ Layout notes
 Block floorplan
 ---------------
 
-The block's floorplan picture is drawn from the routed DEF of run r22
-(release 2.0, commit b17c743), the layout that r13 first built at commit
-7e664c4 and r15 and r18 built again with the same figures. The outline is an L with the notch at the northeast. The line-buffer
+The block's floorplan picture is drawn from the routed DEF of run r24
+(commit 71ba6a2), the layout of the RTL with the buffer model's output limit,
+with the repair after the tree aiming at 60 ps. The outline is an L with the notch at the northeast. The line-buffer
 banks (lb0 to lb9) stand along the north and south edges, and the rate buffer
 (rb) stands on the east edge under the notch. The color history fills its
 region in the middle of the lower band, and the output logic lies under the
@@ -62,10 +62,10 @@ are in Run r14: the input side of the floorplan.
 Derivative floorplan
 --------------------
 
-The derivative's floorplan picture is drawn from the routed DEF of run r22
-(release 2.0, commit b17c743), the layout of runs r20 and r21: r19's, with
-the hold stage's slew repair. Its placement is r17's, and its hold was
-repaired after routing on sign-off's extraction. Engine 0 holds the north band. Its five banks (e0)
+The derivative's floorplan picture is drawn from the routed DEF of run r24
+(commit 71ba6a2), built by the flow of runs r20 and r21 (r19's, with the
+hold stage's slew repair) on the RTL with the buffer model's output limit.
+Its hold was repaired after routing on sign-off's extraction. Engine 0 holds the north band. Its five banks (e0)
 stand along the north edge, and its color history in a region west of
 centre. Engine 1 holds the south band, with its banks (e1) along the south
 edge and its history in a region east of centre. Both rate buffers stand on
@@ -104,8 +104,8 @@ output stage pink, engine pipeline yellow, rate control orange.
 =========================================  =========================  ==================================
 picture                                    layout                     made by
 =========================================  =========================  ==================================
-``doc/images/floorplan.png``               r22                        ``make picture-floorplan``
-``doc/images/floorplan_8k120.png``         r22                        ``make picture-floorplan
+``doc/images/floorplan.png``               r24                        ``make picture-floorplan``
+``doc/images/floorplan_8k120.png``         r24                        ``make picture-floorplan
                                                                       LEVEL=leech_dsc_8k120``
 ``doc/images/readme_floorplans.png``       both of the above          ``make picture-readme``
 ``runs/r14_attempt_c.png``                 r14, attempt C             ``flow/floorplan_image.py``
@@ -114,9 +114,6 @@ picture                                    layout                     made by
 The README's picture puts both floorplan pictures side by side at one scale
 (0.91 um a pixel) without their legends. The script finds each die's outline
 in its picture and checks it against the die size and the 50 um bar, and it
-stops if they disagree. The pictures of r22 were drawn with the script
-directly from the release build's routed DEFs (``flow/floorplan_image.py
-DEF PNG 1600``), which is what ``make picture-floorplan`` runs. The block's
-picture differs from r15's file in its bytes and in height (728 against 736
-pixels) though the layout's figures are the same. The cause was not looked into;
-r22 ran on another machine than r15.
+stops if they disagree. The pictures of r24 were drawn with the script
+directly from the sign-off build's routed DEFs (``flow/floorplan_image.py
+DEF PNG 1600``), which is what ``make picture-floorplan`` runs.
