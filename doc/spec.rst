@@ -660,9 +660,8 @@ total                           94,969      180,723
 The two-engine counts are synthesized with the kit update's bans (see
 `Two-engine derivative`_).
 
-At RTL freeze (run r05) synthesis gives 95,359 cells, of which 14,326 are
-registers. 86.1% of the flip-flops are behind clock gates, against the plan's
-85%. Synthesis keeps a multiplexer, and no gate, on an enable whose cone holds
+Synthesis gives 14,376 registers with one engine, and 88.7% of the flip-flops
+of the routed block are behind clock gates (run r24), against the plan's 85%. Synthesis keeps a multiplexer, and no gate, on an enable whose cone holds
 a path from a reset pin, because the reset's assertion is untimed, so enables
 of wide register banks leave the reset out where a write during reset is
 harmless (the link FIFO's array).
