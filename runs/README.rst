@@ -41,12 +41,15 @@ r20     f4c57cd    sign-off, record    +39.1 sign-off  0            +13.9      0
 r21     de0c480    clean sign-off      +39.1 sign-off  0            +13.9      0 (real)    0      not read
 r22     b17c743    release, cut off    +54.7 sign-off  0            +8.8       0 (real)    0      not read
 r23     b17c743    release 2.0         +54.7 sign-off  0            +8.8       0 (real)    0      not read
+r24 A   e1b1c04    GDS, part sign-off  +32.2 sign-off  0            +8.8       0 (real)    0      not read
+r24     71ba6a2    sign-off, record    +61.9 sign-off  0            +11.4      0 (real)    0      16,080
 ======  =========  ==================  ==============  ===========  =========  ==========  =====  ==========
 
 Placement figures are before / after the placement stage's setup repair.
 "so-extr." is the flow's final report on sign-off's extraction (r19 on).
-Rows r22 and r23 give the block; in both, the ECO read setup +26.8 ps and
-hold +8.3 ps, and the derivative +39.1 ps and +13.9 ps, at sign-off.
+Rows r22 to r24 give the block; in r22 and r23 the ECO read setup +26.8 ps
+and hold +8.3 ps, and the derivative +39.1 ps and +13.9 ps, at sign-off. In
+r24 the ECO read +36.3 ps and +11.1 ps, and the derivative +26.8 ps, +10.8 ps.
 The r03 figures are after extraction at the final report (setup at the slow
 corner, hold at the fast one); its overflow is against the real tracks, and
 its DRC count is the router's.
@@ -110,6 +113,11 @@ its DRC count is the router's.
 - r23_release.rst: run r23, release 2.0 built again at b17c743 on the new
   machine: the three sign-offs, the three release runs, the views and the
   top-level trials.
+- r24_output_limit.rst: run r24, every level laid out again and signed off with
+  --record on the RTL whose buffer model holds each slice to 60 bits a group;
+  trial A is the block's first layout of that RTL with the old repair margin.
+  SIGNOFF OPEN at all three levels: the size check, against the
+  specification's sizes, is pending.
 
 Sign-off command, partial runs
 ------------------------------
@@ -154,3 +162,4 @@ sign-off command, on the layout of commit cb83fee in the working checkout. Its
 figures are in ``signoff.csv``, which ``--record`` wrote. Run r06 is
 ``make signoff`` from a clean clone of fa03edb: SIGNOFF OPEN, 28 checks
 passed, the throughput goal open, and ``record`` passed against r05's figures.
+
