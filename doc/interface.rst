@@ -234,11 +234,12 @@ during the reset            input is taken as usual and coded. The core side
                             output.
 link_rst_n rises            two ``link_clk`` edges later the output stage
                             leaves reset. The core side sees the end of the
-                            link reset two or three ``clk`` edges after
-                            ``link_rst_n`` rises, and drops all output until
-                            it begins to forward a PPS after that. That PPS
-                            and its frame are sent, and a PPS forwarded
-                            earlier is dropped with its frame.
+                            link reset two or three ``clk`` edges after the
+                            output stage leaves reset, and drops all output
+                            until it begins to forward a PPS after it has
+                            seen the end. That PPS and its frame are sent,
+                            and a PPS forwarded earlier is dropped with its
+                            frame.
 ==========================  ==================================================
 
 Both resets

@@ -460,10 +460,13 @@ after the reset.
 
 A link reset clears the output stage and sets ``out_valid`` low at once. The
 core side sees it through a synchronizer, empties its side of the link FIFO,
-and drops all output. It sees the end of the reset two or three ``clk`` edges
-after ``link_rst_n`` rises, and drops output until it begins to forward a PPS
-after that. That PPS and its frame are sent, and a PPS forwarded earlier is
-dropped with its frame. Input is taken as usual meanwhile.
+and drops all output. It takes the link reset from the link side's reset
+synchronizer, so it sees the end of the reset two or three ``clk`` edges after
+the output stage leaves reset (the second ``link_clk`` edge after
+``link_rst_n`` rises), and no PPS is sent toward an output stage still in
+reset. It drops output until it begins to forward a PPS after it has seen the
+end. That PPS and its frame are sent, and a PPS forwarded earlier is dropped
+with its frame. Input is taken as usual meanwhile.
 
 Neither side clears its FIFO pointer while the other may still compare
 against it. A side that sees its peer in reset stops transfers, clears its
